@@ -1,0 +1,132 @@
+Redroot-CFR design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show. A second
+reading of the plan added two more cases. Each finding below is stated as a
+failing case, with the fix that the specification now carries and the test or
+run that covers it. The outcome column says what that test or run showed on
+the design as it stands, and names the run where one exists.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a guard of 8, a peak at sample 500 took CPG 0 and a larger peak
+       at 504 took CPG 1, because a larger peak inside the guard could replace
+       the held candidate. A rising cluster used up all four CPGs within ten
+       samples, where every peak inside the guard should pass to stage two.
+     - high
+     - A peak is allocated only when it lies at least G samples after the
+       last allocated peak, a CPG is free and allocation is enabled. The
+       candidate is the sample whose local-maximum test completes in the
+       allocator's cycle (specification, Allocator).
+     - allocator unit bench against the model trace, with rising clusters
+       inside G and G = 0 and 255; top-level runs guard and peak_dense
+   * - 2
+     - Disabling stage two closed its CPG clock gates in mid-pulse. The frozen
+       pulse register, for example e = (0.288, 0.160) at tap 128, was then
+       subtracted from every later output sample, and on re-enable the rest
+       of the pulse played onto unrelated samples.
+     - high
+     - A stage that becomes inactive clears its allocator, broadcast
+       registers, CPGs and pulse sums at the end of that cycle, and the gates
+       close only after that. An idle CPG's pulse register is zero. A stage
+       allocates nothing in the four cycles after it becomes active
+       (specification, Bypass and stage-two disable).
+     - top-level run modes (stage two disabled at a centre tap, held and
+       enabled again, bypass entered and left in mid-pulse)
+   * - 3
+     - A new request was allowed one cycle after the last while the
+       acknowledge level needed three or four clk_cfg cycles to fall, so a
+       back-to-back request was answered with the previous read data or was
+       lost.
+     - high
+     - ``cfg_ack`` is a one-cycle pulse, and the front end takes a request
+       only when the handshake with the core has returned to idle
+       (interface, Control port).
+     - top-level run cfg_port, back-to-back reads and writes at the shortest
+       legal spacing with every read value checked
+   * - 4
+     - A core reset that landed while the acknowledge was in the front end's
+       synchronizer cleared the held read data, so the host received zero or
+       mixed bits. A cfg reset could clear the held address and data while the
+       core was sampling them, so the core wrote zero to address 0.
+     - medium
+     - The held request fields and the held read data have no reset. An
+       access whose acknowledge has reached the front end completes with
+       valid data, and any other access is performed after the reset
+       (specification, Clocks and resets).
+     - top-level run resets, each reset alone and together at every clk_cfg
+       offset of a transfer, from a random start state, with an access in the
+       first cycle after release
+   * - 5
+     - The split was 0/0 while both budgets were exhausted, and the
+       divider's all-ones result (a near 2.0) stayed in use for up to 31
+       cycles after the next strobe, so eG left the 12-bit range and a peak
+       could grow. A budget that ran out in mid-window was overshot by up to
+       eight allocations, about 40% of a budget of 0.2.
+     - medium
+     - Comparators force a to 0 or 4096 in the cycle a budget runs out, a
+       keeps its value while both are exhausted, the divider restarts at the
+       strobe and a takes the committed ratio of the budgets until its first
+       result. The overshoot bound is stated (specification, Budget tracker).
+     - top-level run budget (each budget exhausted alone and both together,
+       a strobe in the cycle of an allocation, a zero budget)
+   * - 6
+     - The sizing rule can choose five CPGs a stage, and five kernel SRAMs in
+       one row need 2,982 um against a core of about 2,900 um, with no place
+       for the fifth in the floorplan.
+     - medium
+     - The floorplan is drawn again for any count other than 4. At 5 the
+       fifth kernel SRAM of each stage sits beside that stage's delay-line
+       SRAM on the centre line.
+     - the floorplan check on the placed design at the chosen count
+   * - 7
+     - A core reset asserted during a kernel write clears the address, mask
+       and enable registers asynchronously, each at a slightly different
+       time, while the SRAM clock keeps running. The SRAM can then capture a
+       write with a partly cleared address (word 5 or 0 instead of 37), which
+       the host does not rewrite, although a core reset promises to keep the
+       SRAM contents. Zero-delay simulation and timing analysis both miss it.
+     - high
+     - The core reset is synchronized in assertion too. The SRAM enables come
+       from registers without asynchronous reset and go low one cycle before
+       the rest of the core is cleared, and the minimum reset length counts
+       that step (specification, Clocks and resets).
+     - top-level run resets (kernel contents kept across a core reset in
+       mid-access); the reset sequencer's order is fixed by construction in
+       cfr_reset_sync
+   * - 8
+     - With BG = BL = 1000 (a = 2048), the host writes BG = 3000 during
+       traffic. The plan then requires a = 3072 at once, but a new ratio needs
+       a serial division of at least 13 cycles, so a peak split three cycles
+       after the write would use 2048 in hardware and 3072 in the model.
+     - medium
+     - Budgets are written into shadow registers and their ratio is computed
+       serially after the write. Both budgets and the finished ratio take
+       effect together at the first strobe after the division has ended
+       (specification, Configuration).
+     - top-level run budget (a budget written during traffic, and a budget
+       write in the 17 cycles before a strobe)
+
+Recomputed figures
+------------------
+
+The reviewers recomputed, and found consistent, the pulse lead of 15 cycles
+and a block latency of about 288 cycles with the port registers (the
+specification fixes 296 with transfer registers), the 12-bit range of eG and
+eL, the reuse of a CPG at p + 256, the macro sizes and pin edges, the SRAM
+read time of 5.26 ns at the slow corner with about 0.47 ns left after derate,
+uncertainty and scan-flop setup, the 299 um pin gaps at four CPGs a stage, and
+the supply layers of the grid.

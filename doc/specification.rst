@@ -1,0 +1,406 @@
+Redroot-CFR specification
+=========================
+
+Redroot-CFR is a two-stage peak-cancellation crest-factor reducer for one
+transmit path of a mixed GSM/LTE radio front end. It takes one complex sample a
+clock at 153.6 MHz on an AXI4-Stream input with no backpressure, cancels every
+peak above a programmable threshold with pulses shaped to the GSM carriers and
+to the LTE occupied resource blocks, and returns the result on an AXI4-Stream
+output exactly 296 clock cycles later. The block is one flat level, ``cfr``, in
+IHP SG13G2, with ten SRAM macros at the planned size. Ports, registers and the
+control-port timeline are in the interface description (doc/interface.rst).
+
+The parameter ``CPGS_PER_STAGE`` sets the cancellation pulse generators (CPGs)
+in each stage. Its value is 4, and every figure in this document is for 4
+unless it says otherwise. The range 2 to 5 is supported by the RTL and gives the
+same latency and the same behaviour apart from the number of CPGs.
+
+Numbering and conventions
+-------------------------
+
+A cycle is one period of clk_core. "Register R holds v in cycle n" means that R
+took v at the rising edge that starts cycle n. Every register in the data path
+is written at every edge unless this document says otherwise.
+
+Each stage numbers its own samples. Sample p of a stage is the sample that its
+input register holds in stage cycle p. Stage one's input register holds block
+input sample t in cycle t + 2, and stage two's input register holds stage one's
+output sample t in cycle t + 147 (see `Latency`_).
+
+Every truncation rounds half up, that is ``(v + 2^(k-1)) >> k`` with an
+arithmetic shift. Nothing else is rounded.
+
+Number formats
+--------------
+
+========================  ===============================================
+quantity                  format
+========================  ===============================================
+samples, stage outputs    16-bit signed Q1.15, I in bits 15:0, Q in 31:16
+magnitude squared (mag2)  20-bit unsigned, ``(I*I + Q*Q + 2048) >> 12``
+threshold T               20-bit unsigned, same scale as mag2
+scale table entry s       12-bit unsigned Q0.12
+error e, eG, eL           12-bit signed Q1.11, I and Q
+split a                   13-bit unsigned Q1.12, 0 to 4096 (4096 is 1.0)
+kernel tap h              12-bit signed Q2.10, I and Q
+CPG pulse                 20-bit signed, 15 fraction bits, I and Q
+pulse sum                 23-bit signed, 15 fraction bits, I and Q
+error energy              16-bit unsigned, ``(eI*eI + eQ*eQ + 128) >> 8``
+energy totals, budgets    32-bit unsigned, saturating at 2^32 - 1
+========================  ===============================================
+
+I*I + Q*Q is at most 2^31, so mag2 is at most 2^19 and needs no saturation.
+
+Latency
+-------
+
+The latency from the input port register to the output port register is
+exactly 296 cycles, in every mode, configuration and value of
+``CPGS_PER_STAGE``. It is made of the following register stages.
+
+========================================  ======
+step                                      cycles
+========================================  ======
+input port register to stage one input    2
+stage one, input register to output       143
+stage one output to stage two input       4
+stage two, input register to output       143
+stage two output to output port register  4
+total                                     296
+========================================  ======
+
+The transfer registers between the stages and towards the east edge are placed
+along the path by the flow. The limit of 300 cycles leaves 4 cycles in reserve.
+
+``m_axis_tvalid`` is ``s_axis_tvalid`` delayed by exactly 296 cycles. A cycle
+in which ``s_axis_tvalid`` is low carries the sample zero into the data path.
+Each stage output is forced to zero in a cycle whose sample is not valid, so
+``m_axis_tdata`` is zero whenever ``m_axis_tvalid`` is low. After a core reset
+the valid delay is cleared, so ``m_axis_tvalid`` is low for the first 296
+cycles.
+
+Stage pipeline
+--------------
+
+Both stages are the same module. The table gives the register stages of one
+stage, counted from the cycle p in which sample p is in the stage's input
+register. A peak at sample p plays its pulse onto samples p - 128 to p + 127,
+tap k onto sample p - 128 + k.
+
+======  ========================================================  ===================
+cycle   register contents                                         unit
+======  ========================================================  ===================
+p       x[p], input register                                      stage
+p+1     I*I and Q*Q of x[p]                                       detector
+p+2     mag2[p]                                                   detector
+p+3     candidate flag, scale index and mag2 of sample p          detector
+p+4     allocation of peak p, CPG chosen; scale s = table[index]  allocator, detector
+p+5     x[p] * s, I and Q; start broadcast register               detector, stage
+p+6     e[p], rounded to Q1.11; CPG start register                detector, CPG
+p+7     a * e[p]                                                  detector
+p+8     eG[p] and eL[p]                                           detector
+p+9     error broadcast register (eG, eL)                         stage
+p+10    CPG error register; energies of eG and eL                 CPG, stage
+p+12    energies in the tracker's input register                  tracker
+p+8+k   kernel SRAM address k (k = 0 to 255)                      CPG
+p+10+k  tap k captured at the SRAM's pins                         CPG
+p+11+k  eight products                                            CPG
+p+12+k  pulse tap k, rounded once                                 CPG
+p+13+k  first pulse-sum register                                  pulse sum
+p+14+k  second pulse-sum register, sum over every CPG             pulse sum
+p+15+k  y[p-128+k] = sat(xd[p-128+k] - sum), output register      pulse sum
+======  ========================================================  ===================
+
+The stage latency is therefore 143 cycles, and the main-path delay line
+presents x[q] to the subtractor in cycle q + 142. The pulse lead (from the
+input register to the first tap at the subtractor) is 15 cycles. The pulse-sum
+depth is two registers for every CPG count from 2 to 5.
+
+Peak detector
+-------------
+
+The detector squares I and Q of every sample, adds the squares and rounds them
+to the 20-bit mag2. In cycle p + 2 it sets the candidate flag of sample p when
+mag2[p] > T and mag2[p] >= mag2[p-1], and computes the scale index
+``min((mag2[p] - T) >> SHIFT, 63)``. The index reads the stage's 64-entry scale
+table, and the error is
+
+::
+
+    e = (x * s + 2^15) >> 16          (I and Q apart)
+
+which cannot leave the 12-bit range because s < 1. The table holds
+s = 1 - T / abs(x) for the host's chosen threshold and index spacing, so that the
+cancelled peak has magnitude T up to the rounding of the table.
+
+The split a is applied to every error as
+
+::
+
+    eG = (a * e + 2048) >> 12
+    eL = e - eG
+
+so eG + eL equals e exactly. With a = 4096, eG = e and eL = 0. The value of a
+used for peak p is the budget tracker's split in cycle p + 4 of the stage.
+
+Allocator
+---------
+
+The allocator makes one decision every cycle, for the sample p whose candidate
+flag is in the detector's register in cycle p + 3. In that cycle mag2[p+1] is
+also present, which completes the local-maximum test. Peak p is allocated,
+visibly from cycle p + 4, when all of the following hold in cycle p + 3:
+
+* the candidate flag of p is set and mag2[p] > mag2[p+1];
+* allocation is enabled (see below);
+* at least one CPG is free;
+* the distance from the last allocated peak is at least the guard G.
+
+Otherwise the peak passes uncancelled to the next stage, or from stage two to
+the output. The lowest-numbered free CPG is chosen.
+
+The distance is a register that saturates at 255. It is 255 after reset and
+whenever the stage is inactive, becomes 1 in the cycle after an allocation and
+otherwise counts up by one each cycle. The test is distance >= G, so G = 0
+allows peaks on adjacent samples and G = 255 needs 255 samples or more between
+allocated peaks.
+
+Each CPG has a busy counter in the allocator. An allocation loads it with 255,
+it counts down to zero, and the CPG is free while it is zero. A CPG allocated to
+peak p is therefore free again for peak p + 256, whose pulse starts in the cycle
+after the last tap of the one before.
+
+Allocation is enabled in cycle p + 3 when
+
+* the stage was active in each of the cycles p - 1 to p + 3 (the detector has
+  refilled after an enable);
+* the budget tracker's flag "both budgets exhausted" was clear in cycle p + 1.
+
+The allocator loop (the magnitude compare, the guard compare, the priority
+select and the busy, distance and candidate updates) has all its state inside
+the allocator and closes in one cycle. Its outputs are registered before they
+travel to the CPGs through the broadcast register.
+
+Cancellation pulse generators
+-----------------------------
+
+A CPG holds two 256-tap complex kernels in its single-port SRAM, one word a tap:
+
+=====  =============
+bits   content
+=====  =============
+11:0   GSM kernel, I
+23:12  GSM kernel, Q
+35:24  LTE kernel, I
+47:36  LTE kernel, Q
+=====  =============
+
+Both kernels must have the centre tap (k = 128) equal to 1 + 0j, that is 1024
+in I and 0 in Q, which makes every peak fully cancelled whatever the split.
+When allocated to peak p, the CPG reads taps 0 to 255 in order and produces
+
+::
+
+    pulse[k] = (eG * hG[k] + eL * hL[k] + 32) >> 6      (complex products)
+
+where each of the eight real products is 24 bits (Q3.21) and the sum of four is
+26 bits before rounding. The pulse register is zero whenever the CPG is not
+playing. A CPG's SRAM is enabled only while it plays or while the host accesses
+it.
+
+Pulse sum and output
+--------------------
+
+The pulse sum adds the pulses of every CPG of the stage in two register stages.
+The subtractor computes, for I and Q apart,
+
+::
+
+    y = saturate16(xd - sum)
+
+and the output register takes y, or zero when the sample is not valid.
+
+Budget tracker
+--------------
+
+The tracker charges the error energy that each allocation injects into each
+RAT, and sets the split a from what is left of the GSM and LTE budgets.
+
+Charging. The energies of peak p, EG from eG[p] and EL from eL[p], reach the
+tracker's input register in stage cycle p + 12 and are added to the totals at
+that edge. Totals saturate at 2^32 - 1. A peak is charged only when its stage
+is active in every cycle from p - 1 to p + 11 (see `Bypass and stage-two
+disable`_).
+
+Windows. ``win_strobe`` is registered at the port. In the cycle w in which the
+strobe register is high, the totals (including the charges that arrive in
+cycle w - 1 and earlier) are copied into the snapshot registers, and the totals
+restart from the charges that arrive in cycle w. A charge that arrives in the
+strobe's own cycle therefore counts to the new window. The window strobe is
+also the point at which new settings take effect (see `Configuration`_).
+
+Remaining budgets. With the committed budgets BG and BL and the totals TG and
+TL, RG = BG - TG and RL = BL - TL, floored at zero. A budget is exhausted when
+its remainder is zero.
+
+The split a is a register. In each cycle n its next value is chosen in this
+order:
+
+#. the strobe register is high: the committed ratio r0 = round(4096 * BG /
+   (BG + BL)) of the budgets in force after the strobe, or the present value if
+   BG + BL is zero;
+#. RG is zero and RL is not: 0;
+#. RL is zero and RG is not: 4096;
+#. both are zero: the present value;
+#. the divider delivers a result in cycle n: that result;
+#. otherwise the present value.
+
+The divider works in periods of 16 cycles. Its phase counter is zero in the
+cycle after a strobe (and after reset) and counts 0 to 15 round. In phase 0 it
+takes RG and RL, and in phase 15 it delivers round(4096 * RG / (RG + RL)) of
+those values, unless RG + RL was zero, when it delivers nothing. The first
+result after a strobe in cycle w is therefore in a from cycle w + 17 on. Every
+round is half up, and the result lies in 0 to 4096.
+
+The flag "both budgets exhausted" is RG = 0 and RL = 0 in the same cycle. It
+stops allocation, with a delay of two cycles (see `Allocator`_), until the next
+strobe restarts the totals.
+
+Overshoot. An allocation is charged 9 cycles after it is decided, and the
+exhausted flag reaches the allocators 2 cycles after it is set. A budget can
+therefore be overshot by the peaks that are decided in the 12 cycles before the
+allocators see the flag. Each stage allocates at most ``CPGS_PER_STAGE`` peaks
+in any 256 cycles, so the overshoot is at most twice ``CPGS_PER_STAGE``
+allocations (8 at the planned size), each of at most 32,736 energy units. The
+host sets the budgets with this margin.
+
+Configuration
+-------------
+
+Every register that the data path reads (the control register, the stage
+thresholds, shifts and guards, and the budgets) is written by the host into a
+shadow copy and takes effect at the next window strobe. All of them change in
+the same cycle, so a mode change or a new threshold starts at a defined sample.
+Reading a register returns its shadow copy. The status register shows the
+values in force.
+
+Budgets are committed together with their ratio r0. After every write of BG or
+BL the tracker computes r0 of the shadow budgets in 16 cycles. New budgets take
+effect at the first strobe after that computation has finished. A strobe that
+comes earlier leaves the budgets pending until the next strobe. The budget
+pending bit of the status register shows this.
+
+The committed settings reach each stage through two pipeline registers, so a
+setting committed at a strobe in cycle w is in force in both stages from cycle
+w + 3 on. The split a and the exhausted flag travel the same way.
+
+The scale tables and the kernels are written directly, and only while bypass
+is in force (an access otherwise is refused with ``cfg_err``). A write of a
+scale-table entry takes effect in the cycle that it is performed.
+
+Bypass and stage-two disable
+----------------------------
+
+A stage is active when bypass is not in force and, for stage two, when stage
+two is enabled. In every cycle in which the settings in force at a stage make
+it inactive, the stage clears at the end of that cycle its allocator (busy
+counters, distance, decisions), its broadcast registers, its energy registers
+towards the tracker, every CPG (playback stops, the pulse register is zero) and
+both pulse-sum registers. The delay line and the subtractor keep running, so
+the subtractor takes zero from the pulse sum from the next cycle on and the
+output is the delayed input. A pulse in progress is cut at that sample and is
+not resumed.
+
+When the stage becomes active again in cycle m, its CPGs are idle, and no peak
+is allocated in the cycles m to m + 3 (the rule of `Allocator`_), so the first
+decision uses detector registers written after the stage was enabled.
+
+Each CPG has a clock gate, and stage two's detector and allocator share one.
+A CPG's gate is open while the CPG is playing, while a start is on its way to
+it, while its pulse register is not zero and in the cycle in which the stage
+becomes inactive. Stage two's gate is open while stage two is active and for
+four cycles after it becomes inactive. The gates are transparent to the
+behaviour above. In scan shift every gate is open.
+
+Kernel loading
+--------------
+
+Kernels and scale tables are loaded through the control port while bypass is
+in force. A kernel write goes to one CPG, or with the broadcast CPG number to
+every CPG of one stage. It writes one kernel (GSM or LTE) of one tap, I and Q,
+and uses the SRAM's bit mask so that the other kernel's half of the word is
+kept. A kernel read returns one kernel of one tap. The SRAM contents are kept
+through a core reset.
+
+Clocks and resets
+-----------------
+
+========  ========  =========================================
+clock     period    domain
+========  ========  =========================================
+clk_core  6.510 ns  data path, registers, tracker, every SRAM
+clk_cfg   20 ns     control-port front end only
+========  ========  =========================================
+
+The clocks are asynchronous. The crossings are the request level into
+clk_core, the acknowledge level back into clk_cfg, the core-ready level into
+clk_cfg, and the held request fields and read data, which are stable whenever
+the level that qualifies them is seen. Each level passes a two-flop
+synchronizer.
+
+Each domain has its own active-low reset pin. The core reset is taken into
+clk_core by a two-flop synchronizer, in assertion too, and then drives the
+SRAM enables low from registers that have no asynchronous reset, one cycle
+before the rest of the core is cleared. A reset that lands during an SRAM write
+therefore cannot write a partly cleared address. The rest of the core is then
+cleared, and released, from the same synchronized reset. The cfg reset is
+asserted asynchronously and released through a two-flop synchronizer. In test
+mode both synchronized resets are replaced by their pins.
+
+A core reset clears the data path, the CPGs, the allocators, the tracker and
+every configuration register (the block comes up in bypass, with stage two
+enabled, and with both budgets at 2^32 - 1), and keeps the SRAM contents. The
+control port accepts no new access while the core is in reset. An access whose
+acknowledge had reached the front end's synchronizer completes with valid
+data, and any other access is held by the host and is performed once the reset
+ends.
+
+A cfg reset clears the front end. An access already in progress in the core
+completes there, its acknowledge is dropped by the front end, and the front end
+accepts a new request only after the core has lowered its acknowledge. The
+stream is not affected.
+
+Each reset pin must be held low for at least 160 ns, with both clocks running.
+That covers the core's synchronizer and SRAM-enable step (4 clk_core cycles)
+and the front end's synchronizers for the acknowledge and core-ready levels (3
+clk_cfg cycles), with margin.
+
+Floorplan and clocking
+----------------------
+
+The data flows west to east. Stage one takes the west half of the core and
+stage two the east half. The kernel SRAMs form two rows along the north and
+south core edges with their pins facing the core, the delay-line SRAM of each
+stage lies on the horizontal centre line of its half, and the control front
+end, register file and tracker sit at the north centre under the control pins.
+Stream input pins are at mid-height on the west edge and output pins at
+mid-height on the east edge, control, strobe, clock and reset pins on the north
+edge and the test pins on the south edge. The derivation of the outline and
+the grid are in the plan's floorplan section as built by flow/floorplan.tcl and
+flow/pdn.tcl, and the figures of the current layout are in runs/.
+
+Each clock has its own tree from its pin at the north centre, with at most 8
+sinks a buffer (the Liberty fanout limit). The SRAM read data reaches the pins
+5.26 ns after the clock at the slow corner, so it is captured by flip-flops
+placed at the macro pins, and the SRAM clock pins take an early branch of the
+tree.
+
+Test
+----
+
+Scan is full. Every flop becomes a scan flop after the floorplan and is
+stitched by placement into 15 clk_core chains and one clk_cfg chain, so no
+chain crosses a clock or ends on a synchronizer's first stage. The clock gates
+take their test enable from ``scan_en``. The SRAMs are outside the chains and
+are tested through the control port. Until stitching the scan outputs are
+driven low.
