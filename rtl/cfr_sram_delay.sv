@@ -1,0 +1,51 @@
+module cfr_sram_delay (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_addr,
+  output logic [31:0] read_data
+);
+
+  // port a writes and port b reads, so port a's read data is left open
+  /* verilator lint_off PINCONNECTEMPTY */
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (write_enable),
+    .A_WEN       (1'b1),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (read_enable),
+    .B_WEN       (1'b0),
+    .B_REN       (1'b1),
+    .B_ADDR      (read_addr),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (read_data),
+    .B_BM        (32'd0),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
