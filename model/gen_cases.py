@@ -218,6 +218,13 @@ class Case:
         for kernel in kernels:
             for tap, value in enumerate(BASE_KERNELS[kernel]):
                 self.write(kernel_address(stage, BROADCAST_CPG, kernel, tap), pack_tap(*value))
+
+        # a four-state simulator multiplies the unused kernel's unwritten taps by a zero split
+        # and gets X, so the unused kernel is cleared
+        for kernel in (KERNEL_GSM, KERNEL_LTE):
+            if kernel not in kernels:
+                for tap in range(len(BASE_KERNELS[kernel])):
+                    self.write(kernel_address(stage, BROADCAST_CPG, kernel, tap), 0)
         if per_cpg:
             for cpg in range(CPGS_PER_STAGE):
                 for kernel in kernels:
