@@ -1,0 +1,57 @@
+export DESIGN_NAME = cfr
+export PLATFORM = ihp-sg13g2
+export CFR_BUILD ?= build/cfr
+export NUM_CORES = 8
+
+# kit views of the two SRAMs
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export KERNEL_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+export DELAY_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAMS = $(KERNEL_SRAM) $(DELAY_SRAM)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(CFR_BUILD)/synth/cfr.v
+export SDC_FILE = constraints/cfr_func.sdc
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export CFR_START_UTILIZATION = 63
+export CFR_ASPECT_RATIO = 2
+export CFR_CORE_MARGIN = 20
+export CFR_MAX_DIE_MM2 = 7
+export CFR_CHANNEL = 40
+# 88 north pins at two tracks each, with room for the halos on both sides
+export CFR_PIN_GAP = 120
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export IO_CONSTRAINTS = flow/pins.tcl
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+# halos and channel blockages come from macro_place.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = flow/pdn.tcl
+
+# routing layers, with Metal1 left to the rails and pin access
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement, a little denser than the 55% that the cells fill of the rows, so logic can gather at its macros
+export PLACE_DENSITY = 0.62
+
+# clock tree and repair
+# hold into the SRAMs needs this margin at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
+
+# finishing, without decap cells, which break the kit's Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,27 @@
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid, fed through the TopMetal1 straps that are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# a strap of each net every 50.4 um, so that a rail piece cut short by a macro stays near one of its own net
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 12.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# a Metal5 strap blocks the rail stacks beneath it, so each lies on a rail of its own net and joins it,
+# with the other net's strap an odd number of rows away
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 158.76 -offset 74.6
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM grid, Metal5 across the vertical Metal4 supply pins
+define_pdn_grid -name sram -macro -cells [list $::env(KERNEL_SRAM) $::env(DELAY_SRAM)] -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
