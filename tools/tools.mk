@@ -1,0 +1,7 @@
+# synthesis
+SYNTHESIS = gatesyn tools/synth.tcl $(BUILD)/synth/cfr.v $(BUILD)/synth $(RTL_FILES) >$(BUILD)/synth/synth.log 2>&1
+
+# layout: the OpenROAD flow scripts run on the place-and-route tool
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(BUILD)/flow CFR_BUILD=$(BUILD) OPENROAD_EXE=$(shell command -v laypnr) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
