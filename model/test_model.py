@@ -5,7 +5,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cfr_model import (  # noqa: E402
     ADDR_CTRL, ADDR_KERNEL, ADDR_S1_SCALE, ADDR_S1_SHIFT, ADDR_S1_THRESHOLD, Allocator,
-    BROADCAST_CPG, BudgetTracker, CENTRE_TAP, LATENCY, Simulation, TAPS,
+    BROADCAST_CPG, BudgetTracker, CPGS_PER_STAGE, CENTRE_TAP, LATENCY, Simulation, TAPS,
     cancellation_errors, error_energy, magnitude2, pack_sample, pack_tap, round_shift,
     saturate, scale_entry, split_error, split_ratio,
 )
@@ -155,8 +155,9 @@ def drive(allocator, candidates, guard, cycles):
 
 def test_guard_zero_and_full():
     allocator = Allocator()
-    decisions = drive(allocator, {10, 12, 14, 16, 18}, 0, 40)
-    assert decisions == {10: 0, 12: 1, 14: 2, 16: 3}
+    peaks = {10 + 2 * number for number in range(CPGS_PER_STAGE + 1)}
+    decisions = drive(allocator, peaks, 0, 40)
+    assert decisions == {10 + 2 * cpg: cpg for cpg in range(CPGS_PER_STAGE)}
 
     allocator = Allocator()
     decisions = drive(allocator, {10, 264, 265, 520}, 255, 600)
@@ -165,8 +166,11 @@ def test_guard_zero_and_full():
 
 def test_cpg_free_after_256_samples():
     allocator = Allocator()
-    decisions = drive(allocator, {10, 12, 14, 16, 10 + 255, 10 + 256}, 0, 300)
-    assert decisions == {10: 0, 12: 1, 14: 2, 16: 3, 266: 0}
+    peaks = {10 + 2 * cpg for cpg in range(CPGS_PER_STAGE)} | {10 + 255, 10 + 256}
+    decisions = drive(allocator, peaks, 0, 300)
+    expected = {10 + 2 * cpg: cpg for cpg in range(CPGS_PER_STAGE)}
+    expected[266] = 0
+    assert decisions == expected
 
 
 def test_refill_after_inactive():

@@ -15,6 +15,7 @@ module cfr_reset_sync #(
   if (SRAM_STEP) begin : g_sequenced
 
     logic sram_enable_q;
+    logic sram_idle_q;
 
     // the pin is sampled like data, so assertion is synchronous as well
     always_ff @(posedge clk) begin
@@ -22,10 +23,12 @@ module cfr_reset_sync #(
       sync_second_q <= sync_first_q;
     end
 
-    // sram enables fall one cycle before the core reset asserts, so a reset never lands in a write
+    // the sram enable registers take sram_enable_q at the next edge, and the core reset
+    // asserts one edge after that, so a reset never lands in an sram access
     always_ff @(posedge clk) begin
       sram_enable_q <= sync_second_q;
-      reset_q <= sram_enable_q;
+      sram_idle_q <= sram_enable_q;
+      reset_q <= sram_idle_q;
     end
 
     assign sram_enable = test_mode ? rst_pin_n : sram_enable_q;
