@@ -104,9 +104,11 @@ Findings
        from registers without asynchronous reset and go low one cycle before
        the rest of the core is cleared, and the minimum reset length counts
        that step (specification, Clocks and resets).
-     - top-level run resets (kernel contents kept across a core reset in
-       mid-access); the reset sequencer's order is fixed by construction in
-       cfr_reset_sync
+     - assertions in every CPG and delay line that a core reset never
+       finds the SRAM enabled, run by every bench run; the planted fault
+       tests/cases/faults/reset_before_sram_idle.patch (the reset one cycle
+       early) fails the resets run on them. Kernel contents kept across a
+       core reset in mid-access: top-level run resets
    * - 8
      - With BG = BL = 1000 (a = 2048), the host writes BG = 3000 during
        traffic. The plan then requires a = 3072 at once, but a new ratio needs

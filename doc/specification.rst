@@ -7,13 +7,16 @@ clock at 153.6 MHz on an AXI4-Stream input with no backpressure, cancels every
 peak above a programmable threshold with pulses shaped to the GSM carriers and
 to the LTE occupied resource blocks, and returns the result on an AXI4-Stream
 output exactly 296 clock cycles later. The block is one flat level, ``cfr``, in
-IHP SG13G2, with ten SRAM macros at the planned size. Ports, registers and the
+IHP SG13G2, with twelve SRAM macros. Ports, registers and the
 control-port timeline are in the interface description (doc/interface.rst).
 
 The parameter ``CPGS_PER_STAGE`` sets the cancellation pulse generators (CPGs)
-in each stage. Its value is 4, and every figure in this document is for 4
-unless it says otherwise. The range 2 to 5 is supported by the RTL and gives the
-same latency and the same behaviour apart from the number of CPGs.
+in each stage. Its value is 5, which gives twelve SRAMs, and every figure in
+this document is for 5 unless it says otherwise. The plan set the value at the
+first synthesis to the count of 2 to 5 whose cell count lay nearest 105,000:
+the design had 78,120 cells at 4 and about 88,600 at 5, buffers and ties aside
+(runs/, trial synthesis). The range 2 to 5 is supported by the RTL and gives
+the same latency and the same behaviour apart from the number of CPGs.
 
 Numbering and conventions
 -------------------------
@@ -226,9 +229,9 @@ Budget tracker
 The tracker charges the error energy that each allocation injects into each
 RAT, and sets the split a from what is left of the GSM and LTE budgets.
 
-Charging. The energies of peak p, EG from eG[p] and EL from eL[p], reach the
+Charging. The energies of peak p, EG from eG[p] and EL from eL[p], are in the
 tracker's input register in stage cycle p + 12 and are added to the totals at
-that edge. Totals saturate at 2^32 - 1. A peak is charged only when its stage
+the end of that cycle, so the totals include them from cycle p + 13. Totals saturate at 2^32 - 1. A peak is charged only when its stage
 is active in every cycle from p - 1 to p + 11 (see `Bypass and stage-two
 disable`_).
 
@@ -246,6 +249,9 @@ its remainder is zero.
 The split a is a register. In each cycle n its next value is chosen in this
 order:
 
+RG, RL and every flag below are computed from the totals and the committed
+budgets of the same cycle n.
+
 #. the strobe register is high: the committed ratio r0 = round(4096 * BG /
    (BG + BL)) of the budgets in force after the strobe, or the present value if
    BG + BL is zero;
@@ -262,16 +268,17 @@ those values, unless RG + RL was zero, when it delivers nothing. The first
 result after a strobe in cycle w is therefore in a from cycle w + 17 on. Every
 round is half up, and the result lies in 0 to 4096.
 
-The flag "both budgets exhausted" is RG = 0 and RL = 0 in the same cycle. It
-stops allocation, with a delay of two cycles (see `Allocator`_), until the next
-strobe restarts the totals.
+The flag "both budgets exhausted" is RG = 0 and RL = 0 in the same cycle. The
+flag of cycle n reaches the allocators in cycle n + 2, where it stops
+allocation (see `Allocator`_), until the next strobe restarts the totals. The
+G and L exhausted bits of STATUS show RG = 0 and RL = 0 of the same cycle.
 
 Overshoot. An allocation is charged 9 cycles after it is decided, and the
 exhausted flag reaches the allocators 2 cycles after it is set. A budget can
 therefore be overshot by the peaks that are decided in the 12 cycles before the
 allocators see the flag. Each stage allocates at most ``CPGS_PER_STAGE`` peaks
 in any 256 cycles, so the overshoot is at most twice ``CPGS_PER_STAGE``
-allocations (8 at the planned size), each of at most 32,736 energy units. The
+allocations (10 at five CPGs), each of at most 32,736 energy units. The
 host sets the budgets with this margin.
 
 Configuration
@@ -285,10 +292,12 @@ Reading a register returns its shadow copy. The status register shows the
 values in force.
 
 Budgets are committed together with their ratio r0. After every write of BG or
-BL the tracker computes r0 of the shadow budgets in 16 cycles. New budgets take
-effect at the first strobe after that computation has finished. A strobe that
-comes earlier leaves the budgets pending until the next strobe. The budget
-pending bit of the status register shows this.
+BL the tracker computes r0 of the shadow budgets in 16 cycles, so a budget
+written in cycle n can be committed by a strobe in cycle n + 17 or later. A
+strobe that comes earlier leaves the budgets pending until the next strobe.
+The status register's BUDGET_PENDING bit stays set until the budgets are
+committed, while its PENDING bit is cleared by every strobe. A refused access
+has no effect at all, so a refused write does not set PENDING.
 
 The committed settings reach each stage through two pipeline registers, so a
 setting committed at a strobe in cycle w is in force in both stages from cycle
