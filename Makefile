@@ -4,7 +4,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds signoff early check-floorplan test clean
+.PHONY: all synth floorplan place cts route gds signoff early check-floorplan test ci clean
 
 all: place
 
@@ -62,9 +62,15 @@ check-floorplan: place
 early: place
 	signoff run signoff/cfr.toml --early $(BUILD)/place/cfr.def --out $(BUILD)/early
 
-# testbench and model runs
+# model, vectors and testbench
 test:
-	@echo "make test: the testbench targets are not written yet" >&2; exit 1
+	python3 -m pytest -q model
+	python3 model/gen_cases.py >$(BUILD)-cases.log
+	git diff --exit-code --stat -- tests/cases
+	signoff run signoff/cfr.toml --only lock,design,bench,mutants --out build/signoff-test
+
+# what CI runs on every landing
+ci: test check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

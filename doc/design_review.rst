@@ -119,8 +119,10 @@ Findings
        serially after the write. Both budgets and the finished ratio take
        effect together at the first strobe after the division has ended
        (specification, Configuration).
-     - top-level run budget (a budget written during traffic, and a budget
-       write in the 17 cycles before a strobe)
+     - top-level run budget (a budget written while peaks are allocated
+       takes effect with its ratio at the next strobe). A write that lands
+       in the 17 cycles before a strobe is not tested at the top, because
+       the control port's landing cycle varies by more than that window
 
 Recomputed figures
 ------------------
