@@ -80,7 +80,7 @@ module cfr_budget (
 
   logic [12:0] split_q;
 
-  // One restoring step: returns the quotient bit on top and the doubled new remainder below.
+  // restoring step, giving the quotient bit above the doubled remainder
   function automatic logic [34:0] divide_step(input logic [33:0] remainder, input logic [32:0] divisor);
     logic [34:0] trial;
     logic [33:0] kept;
@@ -162,8 +162,8 @@ module cfr_budget (
     end
   end
 
-  // Remaining budgets are kept as registers next to the totals, so the zero flags and the
-  // both-exhausted flag hold the state of the same cycle without a subtract after the totals.
+  // remaining budgets are kept as registers beside the totals, which lets the zero flags and
+  // the both-exhausted flag show the state of their own cycle with no subtract behind the totals
   assign base_g = strobe ? budget_g_next : remaining_g_q;
   assign base_l = strobe ? budget_l_next : remaining_l_q;
   assign zero_g_next = base_g <= {15'd0, charge_g};

@@ -47,9 +47,8 @@ module cfr_cfg_port (
     .q     (core_ready_sync)
   );
 
-  // handshake state
-  // Both synchronizers restart together after a cfg reset, so the acknowledge is seen as it
-  // really is before the core is seen ready and no stale acknowledge can answer a new request.
+  // both synchronizers restart together after a cfg reset, and the acknowledge is therefore
+  // seen as it really is before the core is seen ready, so a stale acknowledge never answers
   assign take = cfg_req && !request_q && !acknowledge_sync && core_ready_sync;
   assign answer = request_q && acknowledge_sync;
 

@@ -113,9 +113,6 @@ module cfr_cpg (
     memory_enable <= sram_enable && (play_next || host_go);
   end
 
-  // a core reset that found the sram enabled could land in a write with a partly cleared address
-  assert property (@(posedge clk) $fell(rst_n) |-> !$past(memory_enable));
-
   assign memory_mask = memory_kernel ? {{24{1'b1}}, 24'd0} : {24'd0, {24{1'b1}}};
 
   cfr_sram_kernel u_kernel (

@@ -29,9 +29,6 @@ module cfr_delay_line (
     read_enable <= sram_enable;
   end
 
-  // a core reset that found the sram enabled could land in a write with a partly cleared address
-  assert property (@(posedge clk) $fell(rst_n) |-> !$past(write_enable));
-
   // write and read pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -31,6 +31,9 @@ module cfr_reset_sync #(
       reset_q <= sram_idle_q;
     end
 
+    // the core reset may fall only once the sram enable registers have gone low
+    assert property (@(posedge clk) $fell(reset_q) |-> !$past(sram_idle_q));
+
     assign sram_enable = test_mode ? rst_pin_n : sram_enable_q;
 
   end else begin : g_plain

@@ -138,7 +138,6 @@ module cfr_stage #(
       .gated_clk   (detector_clk)
     );
   end else begin : g_free
-    assign detector_enable = 1'b1;
     assign detector_clk = clk;
   end
 
