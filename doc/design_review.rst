@@ -104,8 +104,9 @@ Findings
        from registers without asynchronous reset and go low one cycle before
        the rest of the core is cleared, and the minimum reset length counts
        that step (specification, Clocks and resets).
-     - assertions in every CPG and delay line that a core reset never
-       finds the SRAM enabled, run by every bench run; the planted fault
+     - an assertion in the reset sequencer that the core reset falls only
+       after the SRAM enable registers have gone low, run by every bench
+       run; the planted fault
        tests/cases/faults/reset_before_sram_idle.patch (the reset one cycle
        early) fails the resets run on them. Kernel contents kept across a
        core reset in mid-access: top-level run resets
