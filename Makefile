@@ -4,7 +4,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds signoff early check-floorplan test ci clean
+.PHONY: all synth floorplan place cts route gds signoff early check-floorplan test ci clean \
+  check-latency check-reset check-scan check-grid-current
 
 all: place
 
@@ -69,8 +70,26 @@ test:
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/cfr.toml --only lock,design,bench,mutants --out build/signoff-test
 
+# own checks beside the sign-off command
+CHECKS = $(BUILD)/checks
+SCAN_NETLIST ?= $(BUILD)/route/cfr.v
+SIGNOFF_RUN ?= build/signoff/cfr
+TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+check-latency:
+	python3 scripts/check_latency.py --simulator "$(SIMULATOR)" --out $(CHECKS)/latency
+
+check-reset: synth
+	python3 scripts/check_reset.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(BUILD)/synth/cfr.v --out $(CHECKS)/reset
+
+check-scan:
+	python3 scripts/check_scan.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan
+
+check-grid-current:
+	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
+
 # what CI runs on every landing
-ci: test check-floorplan early
+ci: test check-latency check-reset check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

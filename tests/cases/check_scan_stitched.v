@@ -1,0 +1,86 @@
+// sixteen short stitched chains: a buffer and an inverter in chain 0, a gated clock in chain 7,
+// chains 3 and 4 crossed at scan_out, chain 15 on clk_cfg
+module cfr (clk_core, rst_core_n, clk_cfg, rst_cfg_n, s_axis_tvalid, s_axis_tdata, m_axis_tvalid, m_axis_tdata,
+    win_strobe, cfg_req, cfg_we, cfg_addr, cfg_wdata, cfg_ack, cfg_err, cfg_rdata,
+    test_mode, scan_en, scan_in, scan_out);
+  input clk_core;
+  input rst_core_n;
+  input clk_cfg;
+  input rst_cfg_n;
+  input s_axis_tvalid;
+  input [31:0] s_axis_tdata;
+  output m_axis_tvalid;
+  output [31:0] m_axis_tdata;
+  input win_strobe;
+  input cfg_req;
+  input cfg_we;
+  input [15:0] cfg_addr;
+  input [31:0] cfg_wdata;
+  output cfg_ack;
+  output cfg_err;
+  output [31:0] cfg_rdata;
+  input test_mode;
+  input scan_en;
+  input [15:0] scan_in;
+  output [15:0] scan_out;
+  wire scan_enable_buffered;
+  wire gated_clk;
+  wire scan_in_0_buffered;
+  wire chain0_inverted;
+  wire chain0_q0;
+  wire chain0_q1;
+  wire chain1_q0;
+  wire chain2_q0;
+  wire chain2_q1;
+  wire chain4_q0;
+  wire chain5_q0;
+  wire chain5_q1;
+  wire chain7_q0;
+  wire chain8_q0;
+  wire chain8_q1;
+  wire chain10_q0;
+  wire chain11_q0;
+  wire chain11_q1;
+  wire chain13_q0;
+  wire chain14_q0;
+  wire chain14_q1;
+
+  sg13g2_buf_4 scan_enable_buffer (.A(scan_en), .X(scan_enable_buffered));
+  sg13g2_slgcp_1 clock_gate (.GATE(1'b0), .SCE(scan_en), .CLK(clk_core), .GCLK(gated_clk));
+  sg13g2_buf_1 scan_in_0_buffer (.A(scan_in[0]), .X(scan_in_0_buffered));
+  sg13g2_sdfrbpq_1 chain0_flop0 (.Q(chain0_q0), .CLK(clk_core), .D(s_axis_tdata[0]), .RESET_B(rst_core_n), .SCD(scan_in_0_buffered), .SCE(scan_en));
+  sg13g2_inv_1 chain0_inverter (.A(chain0_q0), .Y(chain0_inverted));
+  sg13g2_sdfrbpq_1 chain0_flop1 (.Q(chain0_q1), .CLK(clk_core), .D(s_axis_tdata[1]), .RESET_B(rst_core_n), .SCD(chain0_inverted), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain0_flop2 (.Q(scan_out[0]), .CLK(clk_core), .D(s_axis_tdata[2]), .RESET_B(rst_core_n), .SCD(chain0_q1), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain1_flop0 (.Q(chain1_q0), .CLK(clk_core), .D(s_axis_tdata[2]), .RESET_B(rst_core_n), .SCD(scan_in[1]), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain1_flop1 (.Q(scan_out[1]), .CLK(clk_core), .D(s_axis_tdata[3]), .RESET_B(rst_core_n), .SCD(chain1_q0), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain2_flop0 (.Q(chain2_q0), .CLK(clk_core), .D(s_axis_tdata[4]), .RESET_B(rst_core_n), .SCD(scan_in[2]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain2_flop1 (.Q(chain2_q1), .CLK(clk_core), .D(s_axis_tdata[5]), .RESET_B(rst_core_n), .SCD(chain2_q0), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain2_flop2 (.Q(scan_out[2]), .CLK(clk_core), .D(s_axis_tdata[6]), .RESET_B(rst_core_n), .SCD(chain2_q1), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain3_flop0 (.Q(scan_out[4]), .CLK(clk_core), .D(s_axis_tdata[6]), .RESET_B(rst_core_n), .SCD(scan_in[3]), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain4_flop0 (.Q(chain4_q0), .CLK(clk_core), .D(s_axis_tdata[8]), .RESET_B(rst_core_n), .SCD(scan_in[4]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain4_flop1 (.Q(scan_out[3]), .CLK(clk_core), .D(s_axis_tdata[9]), .RESET_B(rst_core_n), .SCD(chain4_q0), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain5_flop0 (.Q(chain5_q0), .CLK(clk_core), .D(s_axis_tdata[10]), .RESET_B(rst_core_n), .SCD(scan_in[5]), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain5_flop1 (.Q(chain5_q1), .CLK(clk_core), .D(s_axis_tdata[11]), .RESET_B(rst_core_n), .SCD(chain5_q0), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain5_flop2 (.Q(scan_out[5]), .CLK(clk_core), .D(s_axis_tdata[12]), .RESET_B(rst_core_n), .SCD(chain5_q1), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain6_flop0 (.Q(scan_out[6]), .CLK(clk_core), .D(s_axis_tdata[12]), .RESET_B(rst_core_n), .SCD(scan_in[6]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain7_flop0 (.Q(chain7_q0), .CLK(gated_clk), .D(s_axis_tdata[14]), .RESET_B(rst_core_n), .SCD(scan_in[7]), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain7_flop1 (.Q(scan_out[7]), .CLK(gated_clk), .D(s_axis_tdata[15]), .RESET_B(rst_core_n), .SCD(chain7_q0), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain8_flop0 (.Q(chain8_q0), .CLK(clk_core), .D(s_axis_tdata[16]), .RESET_B(rst_core_n), .SCD(scan_in[8]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain8_flop1 (.Q(chain8_q1), .CLK(clk_core), .D(s_axis_tdata[17]), .RESET_B(rst_core_n), .SCD(chain8_q0), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain8_flop2 (.Q(scan_out[8]), .CLK(clk_core), .D(s_axis_tdata[18]), .RESET_B(rst_core_n), .SCD(chain8_q1), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain9_flop0 (.Q(scan_out[9]), .CLK(clk_core), .D(s_axis_tdata[18]), .RESET_B(rst_core_n), .SCD(scan_in[9]), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain10_flop0 (.Q(chain10_q0), .CLK(clk_core), .D(s_axis_tdata[20]), .RESET_B(rst_core_n), .SCD(scan_in[10]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain10_flop1 (.Q(scan_out[10]), .CLK(clk_core), .D(s_axis_tdata[21]), .RESET_B(rst_core_n), .SCD(chain10_q0), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain11_flop0 (.Q(chain11_q0), .CLK(clk_core), .D(s_axis_tdata[22]), .RESET_B(rst_core_n), .SCD(scan_in[11]), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain11_flop1 (.Q(chain11_q1), .CLK(clk_core), .D(s_axis_tdata[23]), .RESET_B(rst_core_n), .SCD(chain11_q0), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain11_flop2 (.Q(scan_out[11]), .CLK(clk_core), .D(s_axis_tdata[24]), .RESET_B(rst_core_n), .SCD(chain11_q1), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain12_flop0 (.Q(scan_out[12]), .CLK(clk_core), .D(s_axis_tdata[24]), .RESET_B(rst_core_n), .SCD(scan_in[12]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain13_flop0 (.Q(chain13_q0), .CLK(clk_core), .D(s_axis_tdata[26]), .RESET_B(rst_core_n), .SCD(scan_in[13]), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain13_flop1 (.Q(scan_out[13]), .CLK(clk_core), .D(s_axis_tdata[27]), .RESET_B(rst_core_n), .SCD(chain13_q0), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 chain14_flop0 (.Q(chain14_q0), .CLK(clk_core), .D(s_axis_tdata[28]), .RESET_B(rst_core_n), .SCD(scan_in[14]), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain14_flop1 (.Q(chain14_q1), .CLK(clk_core), .D(s_axis_tdata[29]), .RESET_B(rst_core_n), .SCD(chain14_q0), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain14_flop2 (.Q(scan_out[14]), .CLK(clk_core), .D(s_axis_tdata[30]), .RESET_B(rst_core_n), .SCD(chain14_q1), .SCE(scan_en));
+  sg13g2_sdfrbpq_1 chain15_flop0 (.Q(scan_out[15]), .CLK(clk_cfg), .D(s_axis_tdata[30]), .RESET_B(rst_cfg_n), .SCD(scan_in[15]), .SCE(scan_enable_buffered));
+
+endmodule
