@@ -5,3 +5,9 @@ SYNTHESIS = gatesyn tools/synth.tcl $(BUILD)/synth/cfr.v $(BUILD)/synth $(RTL_FI
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(BUILD)/flow CFR_BUILD=$(BUILD) OPENROAD_EXE=$(shell command -v laypnr) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# simulation in four states, from one fixed seed
+SIMULATOR = poppy sim --seed 1 --threads 4 --timescale 1ns/1ps
+
+# gate-level netlists run on the kit's cell models without their timing
+NETLIST_SIMULATOR = $(SIMULATOR) -nospecify
