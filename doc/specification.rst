@@ -14,8 +14,8 @@ The parameter ``CPGS_PER_STAGE`` sets the cancellation pulse generators (CPGs)
 in each stage. Its value is 5, which gives twelve SRAMs, and every figure in
 this document is for 5 unless it says otherwise. The plan set the value at the
 first synthesis to the count of 2 to 5 whose cell count lay nearest 105,000:
-the design had 78,120 cells at 4 and about 88,600 at 5, buffers and ties aside
-(runs/, trial synthesis). The range 2 to 5 is supported by the RTL and gives
+the design had 78,120 cells at 4 and 91,259 at 5, buffers and ties aside
+(runs/trial_synthesis.rst). The range 2 to 5 is supported by the RTL and gives
 the same latency and the same behaviour apart from the number of CPGs.
 
 Numbering and conventions
