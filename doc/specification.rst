@@ -108,16 +108,19 @@ p+12    energies in the tracker's input register                  tracker
 p+8+k   kernel SRAM address k (k = 0 to 255)                      CPG
 p+10+k  tap k captured at the SRAM's pins                         CPG
 p+11+k  eight products                                            CPG
-p+12+k  pulse tap k, rounded once                                 CPG
-p+13+k  first pulse-sum register                                  pulse sum
-p+14+k  second pulse-sum register, sum over every CPG             pulse sum
-p+15+k  y[p-128+k] = sat(xd[p-128+k] - sum), output register      pulse sum
+p+12+k  each kernel's share of the complex product (four sums)    CPG
+p+13+k  pulse tap k, rounded once                                 CPG
+p+14+k  pulse-sum register, two group sums over the CPGs          pulse sum
+p+15+k  y[p-128+k] = sat(xd[p-128+k] - both groups), output       pulse sum
 ======  ========================================================  ===================
 
 The stage latency is therefore 143 cycles, and the main-path delay line
 presents x[q] to the subtractor in cycle q + 142. The pulse lead (from the
 input register to the first tap at the subtractor) is 15 cycles. The pulse-sum
-depth is two registers for every CPG count from 2 to 5.
+register holds two group sums of at most three pulses each for every CPG count
+from 2 to 5, and the subtractor takes both groups. The rounding constants of e
+and of eG are added inside their products (cycles p+5 and p+7), which changes
+no result.
 
 Peak detector
 -------------
@@ -214,12 +217,12 @@ it.
 Pulse sum and output
 --------------------
 
-The pulse sum adds the pulses of every CPG of the stage in two register stages.
-The subtractor computes, for I and Q apart,
+The pulse-sum register adds the pulses of the stage's CPGs in two groups, and
+the subtractor computes, for I and Q apart,
 
 ::
 
-    y = saturate16(xd - sum)
+    y = saturate16(xd - group0 - group1)
 
 and the output register takes y, or zero when the sample is not valid.
 
@@ -315,7 +318,7 @@ two is enabled. In every cycle in which the settings in force at a stage make
 it inactive, the stage clears at the end of that cycle its allocator (busy
 counters, distance, decisions), its broadcast registers, its energy registers
 towards the tracker, every CPG (playback stops, the pulse register is zero) and
-both pulse-sum registers. The delay line and the subtractor keep running, so
+the pulse-sum register. The delay line and the subtractor keep running, so
 the subtractor takes zero from the pulse sum from the next cycle on and the
 output is the delayed input. A pulse in progress is cut at that sample and is
 not resumed.

@@ -35,6 +35,7 @@ module cfr_cpg (
   logic               tap_read;
   logic               tap_valid;
   logic               product_valid;
+  logic               partial_valid;
   logic               pulse_valid;
   logic [3:0]         host_pending;
   logic [2:0]         host_reading;
@@ -47,12 +48,16 @@ module cfr_cpg (
   logic signed [11:0] tap_li;
   logic signed [11:0] tap_lq;
   logic signed [23:0] product [8];
+  logic signed [24:0] partial_gi;
+  logic signed [24:0] partial_li;
+  logic signed [24:0] partial_gq;
+  logic signed [24:0] partial_lq;
   logic signed [25:0] sum_i;
   logic signed [25:0] sum_q;
 
   // clock gate
   assign gate_open = start || (|start_delay) || playing || tap_read || tap_valid || product_valid
-                     || pulse_valid || host_go || (|host_pending) || stopping;
+                     || partial_valid || pulse_valid || host_go || (|host_pending) || stopping;
 
   cfr_clock_gate u_clock_gate (
     .clk         (clk),
@@ -135,18 +140,20 @@ module cfr_cpg (
     end
   end
 
-  // tap valid, p+9+k to p+12+k
+  // tap valid, p+9+k to p+13+k
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_read <= 1'b0;
       tap_valid <= 1'b0;
       product_valid <= 1'b0;
+      partial_valid <= 1'b0;
       pulse_valid <= 1'b0;
     end else begin
       tap_read <= playing && active;
       tap_valid <= tap_read && active;
       product_valid <= tap_valid && active;
-      pulse_valid <= product_valid && active;
+      partial_valid <= product_valid && active;
+      pulse_valid <= partial_valid && active;
     end
   end
 
@@ -188,15 +195,30 @@ module cfr_cpg (
     end
   end
 
-  // p+12+k: complex sum, rounded once
-  assign sum_i = 26'(product[0]) - 26'(product[1]) + 26'(product[2]) - 26'(product[3]) + 26'sd32;
-  assign sum_q = 26'(product[4]) + 26'(product[5]) + 26'(product[6]) + 26'(product[7]) + 26'sd32;
+  // p+12+k: each kernel's share
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_gi <= 25'sd0;
+      partial_li <= 25'sd0;
+      partial_gq <= 25'sd0;
+      partial_lq <= 25'sd0;
+    end else begin
+      partial_gi <= 25'(product[0]) - 25'(product[1]);
+      partial_li <= 25'(product[2]) - 25'(product[3]);
+      partial_gq <= 25'(product[4]) + 25'(product[5]);
+      partial_lq <= 25'(product[6]) + 25'(product[7]);
+    end
+  end
+
+  // p+13+k: complex sum, rounded once
+  assign sum_i = 26'(partial_gi) + 26'(partial_li) + 26'sd32;
+  assign sum_q = 26'(partial_gq) + 26'(partial_lq) + 26'sd32;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_i <= 20'd0;
       pulse_q <= 20'd0;
-    end else if (product_valid && active) begin
+    end else if (partial_valid && active) begin
       pulse_i <= 20'(sum_i >>> 6);
       pulse_q <= 20'(sum_q >>> 6);
     end else begin

@@ -115,14 +115,14 @@ module cfr_detector (
     end
   end
 
-  // p+5: x * s
+  // p+5: x * s, with the rounding constant of e added in the product
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_i <= 28'sd0;
       product_q <= 28'sd0;
     end else begin
-      product_i <= 28'(sample_i[4] * $signed({1'b0, scale}));
-      product_q <= 28'(sample_q[4] * $signed({1'b0, scale}));
+      product_i <= 28'(sample_i[4] * $signed({1'b0, scale})) + 28'sd32768;
+      product_q <= 28'(sample_q[4] * $signed({1'b0, scale})) + 28'sd32768;
     end
   end
 
@@ -132,12 +132,12 @@ module cfr_detector (
       error_i <= 12'sd0;
       error_q <= 12'sd0;
     end else begin
-      error_i <= 12'((product_i + 28'sd32768) >>> 16);
-      error_q <= 12'((product_q + 28'sd32768) >>> 16);
+      error_i <= 12'(product_i >>> 16);
+      error_q <= 12'(product_q >>> 16);
     end
   end
 
-  // p+7: a * e
+  // p+7: a * e, with the rounding constant of eG added in the product
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       split_i <= 25'sd0;
@@ -145,16 +145,16 @@ module cfr_detector (
       error_i_hold <= 12'sd0;
       error_q_hold <= 12'sd0;
     end else begin
-      split_i <= 25'($signed({1'b0, split}) * error_i);
-      split_q <= 25'($signed({1'b0, split}) * error_q);
+      split_i <= 25'($signed({1'b0, split}) * error_i + 25'sd2048);
+      split_q <= 25'($signed({1'b0, split}) * error_q + 25'sd2048);
       error_i_hold <= error_i;
       error_q_hold <= error_q;
     end
   end
 
   // p+8: eG and eL
-  assign error_g_i = 12'((split_i + 25'sd2048) >>> 12);
-  assign error_g_q = 12'((split_q + 25'sd2048) >>> 12);
+  assign error_g_i = 12'(split_i >>> 12);
+  assign error_g_q = 12'(split_q >>> 12);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

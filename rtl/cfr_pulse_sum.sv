@@ -12,15 +12,13 @@ module cfr_pulse_sum #(
   output logic [31:0]                  out_data
 );
 
-  // two groups in the first register keep the depth at two for 2 to 5 pulses
+  // two groups keep the register's adders at most three pulses deep for 2 to 5 CPGs
   localparam int FIRST_GROUP = (CPGS_PER_STAGE + 1) / 2;
 
   logic signed [22:0] group_i [2];
   logic signed [22:0] group_q [2];
   logic signed [22:0] first_i [2];
   logic signed [22:0] first_q [2];
-  logic signed [22:0] total_i;
-  logic signed [22:0] total_q;
   logic signed [23:0] difference_i;
   logic signed [23:0] difference_q;
   logic        [15:0] result_i;
@@ -36,7 +34,7 @@ module cfr_pulse_sum #(
     end
   endfunction
 
-  // p+13+k: two partial sums
+  // p+14+k: two group sums
   always_comb begin
     group_i[0] = 23'sd0;
     group_q[0] = 23'sd0;
@@ -67,20 +65,9 @@ module cfr_pulse_sum #(
     end
   end
 
-  // p+14+k: sum over every CPG
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total_i <= 23'sd0;
-      total_q <= 23'sd0;
-    end else begin
-      total_i <= active ? first_i[0] + first_i[1] : 23'sd0;
-      total_q <= active ? first_q[0] + first_q[1] : 23'sd0;
-    end
-  end
-
-  // p+15+k: subtract and saturate
-  assign difference_i = 24'($signed(sample[15:0])) - 24'(total_i);
-  assign difference_q = 24'($signed(sample[31:16])) - 24'(total_q);
+  // p+15+k: subtract both groups and saturate
+  assign difference_i = 24'($signed(sample[15:0])) - 24'(first_i[0]) - 24'(first_i[1]);
+  assign difference_q = 24'($signed(sample[31:16])) - 24'(first_q[0]) - 24'(first_q[1]);
   assign result_i = saturate(difference_i);
   assign result_q = saturate(difference_q);
 
