@@ -21,7 +21,7 @@ set_design_rules -same_polarity
 read_rtl -top cfr {*}$sources
 read_sdc -read_dir /opt/signoff constraints/cfr_func.sdc
 
-synthesize
+synthesize -stages [file dirname $netlist]/stages
 write_netlist $netlist
 
 report_results > $report_dir/synth_results.rpt

@@ -11,3 +11,6 @@ SIMULATOR = poppy sim --seed 1 --threads 4 --timescale 1ns/1ps
 
 # gate-level netlists run on the kit's cell models without their timing
 NETLIST_SIMULATOR = $(SIMULATOR) -nospecify
+
+# equivalence of NETLIST with the RTL, guided by the synthesis stages
+EQUIVALENCE = tools/equiv.sh $(BUILD)/equiv $(NETLIST) $(BUILD)/synth/stages $(RTL_FILES)

@@ -1,0 +1,120 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+if [ $# -lt 4 ]; then
+  echo "usage: $0 OUT_DIR NETLIST STAGES_DIR RTL_FILE..." >&2
+  exit 2
+fi
+out=$1
+netlist=$2
+stages=$3
+shift 3
+
+budget=${EQUIV_BUDGET_S:-1800}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+kernel_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+delay_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+fail() {
+  echo "equiv: FAIL: $*" >&2
+  exit 1
+}
+
+for file in "$netlist" "$cell_lib" "$kernel_lib" "$delay_lib" "$@"; do
+  [ -f "$file" ] || fail "missing input $file"
+done
+[ -f "$stages/ladder.txt" ] || fail "no synthesis stages in $stages"
+
+# the checker refuses a path through a link and inputs in its own folder
+mkdir -p "$out"
+work=$(realpath -e "$out")
+rm -rf "$work/in" "$work"/{job.yaml,ref.log,eqcheck.out,eqcheck.log,report.json,difference.vcd}
+mkdir "$work/in"
+cp -R "$stages" "$work/in/stages"
+
+# netlist copy with scan_out as an internal net
+python3 - "$netlist" "$work/in/net.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+head = re.search(r"\bmodule\s+cfr\s*\((.*?)\);", text, re.S)
+if not head or len(re.findall(r"\bscan_out\b", head.group(1))) != 1:
+    sys.exit("equiv: FAIL: no single scan_out in the port list of cfr")
+ports = [port.strip() for port in head.group(1).split(",") if port.strip() != "scan_out"]
+text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
+text, count = re.subn(r"\boutput\s+\[15:0\]\s+scan_out\s*;", "wire [15:0] scan_out;", text, count=1)
+if count != 1:
+    sys.exit("equiv: FAIL: no declaration of output [15:0] scan_out")
+open(sys.argv[2], "w").write(text)
+EOF
+
+# reference
+gatesyn ref --top cfr --lib "$cell_lib" --lib "$kernel_lib" --lib "$delay_lib" \
+  --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" \
+  >"$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log" >&2; fail "no reference written"; }
+[ -f "$work/in/ref.v.boxes" ] || fail "no box list beside the reference"
+if grep -Eq '^(stop|z) ' "$work/in/ref.findings"; then
+  grep -E '^(stop|z) ' "$work/in/ref.findings" >&2
+  fail "the reference findings name a stop or a z"
+fi
+
+# job
+cat >"$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: cfr
+verilog_design2_top: cfr
+liberty_files: ['$cell_lib', '$kernel_lib', '$delay_lib']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk_core, clk_cfg]
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+report_json: report.json
+log_file: eqcheck.log
+trace_vcd: difference.vcd
+threads: 8
+budget_wall_s: $budget
+EOF
+
+# proof, with a hard stop five minutes past the budget in case the checker hangs
+start=$(date +%s)
+status=0
+(cd "$work" && timeout --kill-after=60 $((budget + 300)) \
+  eqcheck --config job.yaml >"$work/eqcheck.out" 2>&1) || status=$?
+seconds=$(( $(date +%s) - start ))
+
+case $status in
+  0) reason="" ;;
+  1) reason="not equivalent" ;;
+  2) reason="no answer, a point stayed undecided or the budget ran out" ;;
+  3) reason="the netlist was refused" ;;
+  4) reason="the job, a library or the reference was refused" ;;
+  5) reason="the checker could not run" ;;
+  124|137) reason="no result within ${budget} s and the grace time" ;;
+  *) reason="exit $status" ;;
+esac
+if [ -n "$reason" ]; then
+  grep -E 'diagnosis|Verdict' "$work/eqcheck.out" >&2 || tail -n 20 "$work/eqcheck.out" >&2
+  fail "$reason after ${seconds} s (exit $status), see $work"
+fi
+
+# exit 0 must also leave every point compared and none open
+python3 - "$work/report.json" <<'EOF' || fail "the report of a pass does not hold, see $work"
+import json, sys
+report = json.load(open(sys.argv[1]))
+comparison = report["comparison"]
+open_points = sum(design["compare_points"][key] for design in report["designs"]
+                  for key in ("open", "agreed_open", "broken"))
+compared = comparison["compare_points_compared"]
+comparable = comparison["compare_points_comparable"]
+print("equiv: %s, %d of %d points compared, %d open" %
+      (report["verdict"], compared, comparable, open_points))
+print("equiv: claim: " + report["claim"])
+if report["verdict"] != "EQUIVALENT" or open_points or compared != comparable or not compared:
+    sys.exit(1)
+EOF
+echo "equiv: PASS $netlist in ${seconds} s"
