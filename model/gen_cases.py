@@ -9,9 +9,9 @@ from cfr_model import (  # noqa: E402
     ADDR_BUDGET_G, ADDR_BUDGET_L, ADDR_CTRL, ADDR_ENERGY_G, ADDR_ENERGY_L, ADDR_ID,
     ADDR_KERNEL, ADDR_S1_GUARD, ADDR_S1_SCALE, ADDR_S1_SHIFT, ADDR_S1_THRESHOLD,
     ADDR_S2_GUARD, ADDR_S2_SCALE, ADDR_S2_SHIFT, ADDR_S2_THRESHOLD, ADDR_SPLIT,
-    ADDR_STATUS, Allocator, BROADCAST_CPG, CENTRE_TAP, CPGS_PER_STAGE, KERNEL_GSM,
-    KERNEL_LTE, LATENCY, SCALE_ENTRIES, STATUS_BUDGET_PENDING, STATUS_G_EXHAUSTED,
-    STATUS_L_EXHAUSTED, STATUS_PENDING, TAPS,
+    ADDR_STATUS, Allocator, BROADCAST_CPG, BudgetTracker, CENTRE_TAP, CPGS_PER_STAGE,
+    FULL_BUDGET, KERNEL_GSM, KERNEL_LTE, LATENCY, SCALE_ENTRIES, STATUS_BUDGET_PENDING,
+    STATUS_G_EXHAUSTED, STATUS_L_EXHAUSTED, STATUS_PENDING, TAPS, UNIT_SPLIT,
     Simulation, cancellation_errors, pack_sample, pack_tap, scale_entry,
 )
 
@@ -33,6 +33,9 @@ STAGE2_DELAY = 149
 DECISION = 3
 FIRST_TAP = 12
 SETTLE = 3
+
+# a write started this many cycles before a strobe lands 3 to 14 cycles before it in every profile
+LATE_START = 16
 
 THRESHOLD = 0x10000
 SHIFT = 13
@@ -393,6 +396,12 @@ def case_peak_dense():
     case = Case("peak_dense", seed=3)
     for stage in (0, 1):
         case.load_kernels(stage)
+
+        # a nonzero last tap leaves a pulse standing if a CPG stops its clock before the pulse
+        # register has cleared
+        for kernel, value in ((KERNEL_GSM, (200, -150)), (KERNEL_LTE, (-120, 90))):
+            case.write(kernel_address(stage, BROADCAST_CPG, kernel, TAPS - 1), pack_tap(*value))
+
         case.load_scale(stage)
         case.settings(stage, guard=3)
     case.write(ADDR_CTRL, 0x2)
@@ -572,8 +581,12 @@ def case_cfg_port():
         case.read(address)
 
     # scale tables
-    for address in (ADDR_S1_SCALE, ADDR_S1_SCALE + 63, ADDR_S2_SCALE, ADDR_S2_SCALE + 63):
+    # every entry gets its own nonzero value and is read back only after all are written, so that
+    # an entry which also takes the data of other addresses shows in its read
+    scale_addresses = range(ADDR_S1_SCALE, ADDR_S2_SCALE + SCALE_ENTRIES)
+    for address in scale_addresses:
         case.write(address, 0xFFFFF000 | (address * 37 & 0xFFF))
+    for address in scale_addresses:
         case.read(address)
 
     # kernels of every CPG, then a broadcast seen by each
@@ -702,13 +715,18 @@ def case_budget():
     spikes = []
     strobes = [start]
     status_wanted = {}
+    late_writes = []
 
-    def next_window(budgets, train, status=None, during=(),
+    def next_window(budgets, train, status=None, during=(), late=(),
                     reads=(ADDR_ENERGY_G, ADDR_ENERGY_L, ADDR_STATUS, ADDR_SPLIT)):
         previous = strobes[-1]
         strobe = previous + window
         case.at(previous + 750)
         for address, value in budgets:
+            case.write(address, value)
+        case.at(strobe - LATE_START)
+        for address, value in late:
+            late_writes.append((len(case.ops), strobe))
             case.write(address, value)
         case.strobe(strobe)
         strobes.append(strobe)
@@ -737,7 +755,12 @@ def case_budget():
     next_window([(ADDR_BUDGET_G, 2500), (ADDR_BUDGET_L, 2500)], train(6), both)
     next_window([(ADDR_BUDGET_G, 0), (ADDR_BUDGET_L, 40000)], train(4), STATUS_G_EXHAUSTED)
     next_window([(ADDR_BUDGET_G, 40000), (ADDR_BUDGET_L, 0)], train(4), STATUS_L_EXHAUSTED)
+    held_first = len(case.ops)
     next_window([(ADDR_BUDGET_G, 0), (ADDR_BUDGET_L, 0)], train(4), both)
+
+    # zero budgets have no ratio, so the split of the window before must outlast the next strobe
+    next_window([], train(2), both)
+    held_last = len(case.ops)
     next_window([(ADDR_BUDGET_G, 100000), (ADDR_BUDGET_L, 100000)], train(2), 0)
 
     # strobes in the decision cycle of a peak, in the cycle of its charge and one after
@@ -750,6 +773,13 @@ def case_budget():
                 during=[(ADDR_BUDGET_L, 70000)])
     next_window([], train(2), 0,
                 reads=(ADDR_BUDGET_L, ADDR_SPLIT, ADDR_STATUS, ADDR_ENERGY_G, ADDR_ENERGY_L))
+
+    # a write that lands fewer than 17 cycles before a strobe keeps the budgets pending, and the
+    # strobe must restore the committed ratio rather than that of the earlier write, which a peak
+    # just after the strobe shows before the divider gives its first result
+    next_window([(ADDR_BUDGET_G, 50000)], [(2, 0.9), (300, 0.9)], STATUS_BUDGET_PENDING,
+                late=[(ADDR_BUDGET_L, 150000)])
+    next_window([], train(2), 0)
 
     # bypass from the cycle p + 11 of a peak drops its charge, from p + 12 keeps it
     charged = {}
@@ -767,6 +797,13 @@ def case_budget():
     case.extend(strobes[-1] + 800 + LATENCY + 20)
     simulation = case.simulate()
 
+    for profile in PROFILES:
+        accesses = {access[4]: access[0] for access in landings(case.ops, profile)[0]}
+        for number, strobe in late_writes:
+            distance = strobe - accesses[number]
+            expect(0 < distance < 17, case, "late budget write lands %d cycles before its strobe (%s)"
+                   % (distance, profile))
+
     mask = STATUS_G_EXHAUSTED | STATUS_L_EXHAUSTED | STATUS_BUDGET_PENDING | STATUS_PENDING
     for number, wanted in status_wanted.items():
         got = case.results[number][1] & mask
@@ -775,6 +812,9 @@ def case_budget():
                 if op.kind == OP_READ and op.address == ADDR_ENERGY_G]
     expect(energies[-2] == 0 and energies[-1] > 0, case,
            "charge at the end of activity: %s" % energies[-2:])
+    held = [case.results[number][1] for number in range(held_first, held_last)
+            if case.ops[number].kind == OP_READ and case.ops[number].address == ADDR_SPLIT]
+    expect(held == [UNIT_SPLIT] * 2, case, "split after zero budgets: %s" % held)
     made = allocated(simulation, 0)
     expect(all(sample in made for sample in charged.values()), case, "bypass peaks not allocated")
     missed = [cycle for cycle, _ in spikes if stage_one_sample(cycle) not in made]
@@ -956,6 +996,148 @@ def allocator_vectors(peak_dense):
     return len(words)
 
 
+def budget_vectors():
+    rnd = random.Random(12)
+    strobes = set()
+    writes = {}
+    charges = {}
+    now = 0
+
+    def charge(cycle, stage, gsm, lte):
+        charges.setdefault(cycle, [None, None])[stage] = (gsm, lte)
+
+    def traffic(first, last, rate, largest_g, largest_l):
+        for cycle in range(first, last):
+            for stage in (0, 1):
+                taken = cycle in charges and charges[cycle][stage] is not None
+                if not taken and rnd.random() < rate:
+                    charge(cycle, stage, rnd.randint(0, largest_g), rnd.randint(0, largest_l))
+
+    def window(length, budgets=(), rate=0.1, largest_g=1000, largest_l=1000):
+        """Traffic up to a strobe after length cycles, with (distance, index, value) budget writes."""
+        nonlocal now
+        strobe = now + length
+        traffic(now, strobe, rate, largest_g, largest_l)
+        for distance, index, value in budgets:
+            if strobe - distance in writes:
+                raise ValueError("budget_unit: two budget writes in cycle %d" % (strobe - distance))
+            writes[strobe - distance] = (index, value)
+        strobes.add(strobe)
+        now = strobe
+        return strobe
+
+    def budget():
+        return rnd.randint(20000, 300000)
+
+    # reset budgets, nothing pending
+    window(20)
+
+    # one write at every distance before a strobe, each restarting the ratio of the last
+    for distance in range(20, -1, -1):
+        window(64, [(distance, distance % 2, budget())])
+    window(64)
+
+    # the same distances, each followed by a strobe that commits what waited
+    for distance in range(21):
+        window(48, [(distance, distance % 2, budget())])
+        window(48)
+
+    # both budgets, a second write restarting the ratio, and a burst of writes
+    window(80, [(60, 0, 30000), (45, 1, 10000)])
+    window(80, [(50, 0, 12000), (12, 1, 36000)])
+    window(80)
+    window(80, [(70 - 3 * number, number % 2, budget()) for number in range(12)])
+    window(80)
+
+    # zero budgets, both and each alone
+    window(80, [(40, 0, 30000), (30, 1, 10000)])
+    zero = window(80, [(40, 0, 0), (30, 1, 0)])
+    window(80)
+    held_until = window(80)
+    window(80, [(40, 1, 50000)])
+    window(80, [(40, 0, 50000), (30, 1, 0)])
+    window(80, [(40, 1, 20000)])
+
+    # each budget used up exactly, the GSM budget first
+    window(60, [(40, 0, 3000), (30, 1, 3001)])
+    for number in range(3):
+        charge(now + 5 + 5 * number, number % 2, 1000, 1000)
+    charge(now + 30, 1, 0, 1)
+    window(60, rate=0)
+    window(100, [(40, 0, 40000), (30, 1, 4000)], rate=0.2, largest_g=500, largest_l=3000)
+    window(100, rate=0.2, largest_g=500, largest_l=3000)
+
+    # charges around a strobe, in both stages at once
+    strobe = now + 40
+    for offset in (-2, -1, 0, 1):
+        charge(strobe + offset, 0, 100 + offset, 200 + offset)
+        charge(strobe + offset, 1, 0xFFFF, 0x8000 + offset)
+    window(40, [(30, 0, 1 << 22), (25, 1, 1 << 22)], rate=0)
+    window(40, rate=0)
+
+    # divider results every 16 cycles, strobes at every phase and back to back
+    for length in (613, 600, 1, 1, 2, 17, 33, 255, 16, 15, 300):
+        window(length, rate=0.3, largest_g=4000, largest_l=1500)
+
+    # totals saturate with both budgets at full scale
+    window(40, [(30, 0, FULL_BUDGET), (25, 1, FULL_BUDGET)])
+    for cycle in range(now, now + 33000):
+        charge(cycle, 0, 0xFFFF, 0xFFFF)
+        charge(cycle, 1, 0xFFFF, 0xFFFF)
+    window(33100, rate=0)
+    window(40)
+
+    tracker = BudgetTracker()
+    words = []
+    splits = []
+    flags = set()
+    snapshots = set()
+    for cycle in range(now + 20):
+        remaining_g, remaining_l = tracker.remaining()
+        snapshot_g, snapshot_l = tracker.snapshot
+        expected = (int(tracker.pending) | tracker.split << 1 | int(tracker.exhausted()) << 14
+                    | int(remaining_g == 0) << 15 | int(remaining_l == 0) << 16
+                    | snapshot_g << 17 | snapshot_l << 49)
+        splits.append(tracker.split)
+        flags.add((remaining_g == 0, remaining_l == 0))
+        snapshots.update(tracker.snapshot)
+
+        # energies of a stage that is not charging are junk
+        energies = []
+        for stage in (0, 1):
+            given = charges.get(cycle, (None, None))[stage]
+            if given is None:
+                junk = rnd.getrandbits(32) if rnd.random() < 0.3 else 0
+                energies.append((False, junk & 0xFFFF, junk >> 16))
+            else:
+                energies.append((True,) + given)
+
+        write = writes.get(cycle)
+        word = int(cycle in strobes) | int(write is not None) << 1
+        word |= tracker.shadow[0] << 2 | tracker.shadow[1] << 34
+        for stage, (valid, gsm, lte) in enumerate(energies):
+            word |= (int(valid) | gsm << 1 | lte << 17) << (66 + 33 * stage)
+        words.append(word | expected << 132)
+
+        tracker.write = write
+        tracker.clock(cycle in strobes, energies)
+
+    if len(set(splits[zero + 1:held_until + 2])) != 1 or splits[zero + 1] in (0, UNIT_SPLIT):
+        raise ValueError("budget_unit: the split did not hold after zero budgets")
+    if len(flags) != 4:
+        raise ValueError("budget_unit: exhausted flags seen only as %s" % sorted(flags))
+    if FULL_BUDGET not in snapshots:
+        raise ValueError("budget_unit: the totals never saturated")
+
+    folder = os.path.join(CASES, "budget_unit")
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "budget.hex"), "w") as handle:
+        handle.writelines("%054x\n" % word for word in words)
+    with open(os.path.join(folder, "meta.hex"), "w") as handle:
+        handle.write("%08x\n" % len(words))
+    return len(words)
+
+
 README = """Test vectors
 ============
 
@@ -971,9 +1153,12 @@ A single case can be rebuilt by naming it, for example
 files are the same on every run.
 
 Each top-level case folder contains ``meta.hex``, ``stim.hex``, ``expect.hex``
-and ``host.hex`` in the format that the testbench reads, and the allocator
-folder contains ``meta.hex`` and ``alloc.hex`` for the allocator unit
-testbench. The layout of each word is given below.
+and ``host.hex`` in the format that the testbench reads. The allocator folder
+contains ``meta.hex`` and ``alloc.hex`` for the allocator unit testbench, and
+the budget_unit folder contains ``meta.hex`` and ``budget.hex`` for the budget
+tracker unit testbench. The budget_unit vectors come from the model's
+``BudgetTracker`` alone, driven with budget writes and charges at exact
+cycles. The layout of each word is given below.
 
 =============  ===========  =====================================================
 file           bits         content
@@ -1000,12 +1185,34 @@ alloc.hex      42:23        ``next_mag2``
 alloc.hex      50:43        ``guard``
 alloc.hex      51           expected ``alloc``
 alloc.hex      56:52        expected ``alloc_onehot``
+budget.hex     0            ``strobe``
+budget.hex     1            ``budget_write``
+budget.hex     33:2         ``budget_g_shadow``
+budget.hex     65:34        ``budget_l_shadow``
+budget.hex     66           ``stage1_energy_valid``
+budget.hex     82:67        ``stage1_energy_g``
+budget.hex     98:83        ``stage1_energy_l``
+budget.hex     99           ``stage2_energy_valid``
+budget.hex     115:100      ``stage2_energy_g``
+budget.hex     131:116      ``stage2_energy_l``
+budget.hex     132          expected ``budget_pending``
+budget.hex     145:133      expected ``split``
+budget.hex     146          expected ``both_exhausted``
+budget.hex     147          expected ``g_exhausted``
+budget.hex     148          expected ``l_exhausted``
+budget.hex     180:149      expected ``energy_g``
+budget.hex     212:181      expected ``energy_l``
 =============  ===========  =====================================================
 
 Line n of ``stim.hex`` is what the input port registers hold in clk_core
 cycle n, and line n of ``expect.hex`` is what the output port register holds
 in the same cycle. The core is out of reset, with every register at its reset
 value, in cycle 0. Every case loads the kernels and scale tables that it uses.
+
+Line n of a unit's file gives the inputs of cycle n and the outputs expected
+in that cycle, before the edge that takes those inputs. Line 0 of
+``budget.hex`` is the cycle in which the reset is released, because the
+tracker's divider phase counts from that edge.
 
 The generator simulates each case three times, with the host operations
 landing as early, as typically and as late as the control port allows (a
@@ -1032,9 +1239,12 @@ CASE_BUILDERS = {
 
 def main(names):
     os.makedirs(CASES, exist_ok=True)
-    wanted = names or list(CASE_BUILDERS) + ["allocator"]
+    wanted = names or list(CASE_BUILDERS) + ["allocator", "budget_unit"]
     built = {}
     for name in wanted:
+        if name == "budget_unit":
+            print("budget_unit: %d cycles" % budget_vectors())
+            continue
         if name == "allocator":
             if "peak_dense" not in built:
                 built["peak_dense"] = case_peak_dense()
