@@ -4,8 +4,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds signoff early check-floorplan test ci clean \
-  check-latency check-reset check-scan check-grid-current
+.PHONY: all synth floorplan place cts route gds picture signoff early check-floorplan test ci clean \
+  check-latency check-reset check-scan check-grid-current equiv layout-checks
 
 all: place
 
@@ -24,10 +24,22 @@ endef
 
 SETTINGS = Makefile tools/tools.mk
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/cfr_func.sdc $(SETTINGS)
-FLOORPLAN_INPUTS = $(BUILD)/synth/cfr.v constraints/cfr_func.sdc flow/config.mk \
+FLOORPLAN_INPUTS = $(BUILD)/synth/cfr.v constraints/cfr_func.sdc constraints/cfr_flow.sdc flow/config.mk \
   flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/pdn.tcl $(SETTINGS)
-PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha256 flow/config.mk flow/report_timing.tcl $(SETTINGS)
+PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha256 flow/config.mk flow/scan_stitch.tcl flow/report_timing.tcl $(SETTINGS)
+CTS_INPUTS = $(BUILD)/place/inputs.sha256 flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl $(SETTINGS)
+ROUTE_INPUTS = $(BUILD)/cts/inputs.sha256 flow/config.mk flow/fastroute.tcl $(SETTINGS)
+GDS_INPUTS = $(BUILD)/route/inputs.sha256 flow/config.mk $(SETTINGS)
+
+# database, DEF and timing report of a flow step in the stage folder
+define save
+$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+  ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(BUILD)/$(2)/cfr.def && \
+cp $(FLOW_RESULTS)/$(1).odb $(BUILD)/$(2)/cfr.odb && \
+$(FLOW) run RUN_SCRIPT=flow/report_timing.tcl CFR_STAGE=$(2) \
+  CFR_DB=$(FLOW_RESULTS)/$(1).odb CFR_REPORT=$(BUILD)/$(2)/timing.rpt
+endef
 
 synth:
 	$(if $(RTL_FILES),,$(error no RTL files: design.json lists none, or give RTL_FILES))
@@ -39,7 +51,7 @@ floorplan: synth
 	$(call stage,$(BUILD)/floorplan,$(FLOORPLAN_INPUTS), \
 	  rm -rf $(FLOW_RESULTS) && mkdir -p $(FLOW_RESULTS) && \
 	  cp $(BUILD)/synth/cfr.v $(FLOW_RESULTS)/1_2_yosys.v && \
-	  cp constraints/cfr_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	  cp constraints/cfr_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	  $(FLOW) floorplan && \
 	  $(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
 	    ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(BUILD)/floorplan/cfr.def)
@@ -48,13 +60,56 @@ place: floorplan
 	$(call stage,$(BUILD)/place,$(PLACE_INPUTS), \
 	  rm -f $(FLOW_RESULTS)/3_* && \
 	  $(FLOW) -o $(FLOW_RESULTS)/2_floorplan.odb -o $(FLOW_RESULTS)/2_floorplan.sdc place && \
-	  $(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
-	    ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(BUILD)/place/cfr.def && \
-	  $(FLOW) run RUN_SCRIPT=flow/report_timing.tcl \
-	    CFR_DB=$(FLOW_RESULTS)/3_place.odb CFR_REPORT=$(BUILD)/place/timing.rpt)
+	  $(call save,3_place,place))
 
-cts route gds signoff:
-	@echo "make $@: this stage is not part of the flow yet" >&2; exit 1
+cts: place
+	$(call stage,$(BUILD)/cts,$(CTS_INPUTS), \
+	  rm -f $(FLOW_RESULTS)/4_* && \
+	  $(FLOW) -o $(FLOW_RESULTS)/3_place.odb -o $(FLOW_RESULTS)/3_place.sdc cts && \
+	  $(call save,4_cts,cts))
+
+# the global route is saved and timed on its own ahead of detailed routing
+route: cts
+	$(call stage,$(BUILD)/route,$(ROUTE_INPUTS), \
+	  rm -f $(FLOW_RESULTS)/5_* && \
+	  $(FLOW) -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_RESULTS)/4_cts.sdc grt && \
+	  mkdir -p $(BUILD)/grt && $(call save,5_1_grt,grt) && \
+	  $(FLOW) -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_RESULTS)/4_cts.sdc route && \
+	  $(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl \
+	    ODB_FILE=$(FLOW_RESULTS)/5_2_route.odb VERILOG_FILE=$(BUILD)/route/cfr.v && \
+	  $(call save,5_route,route))
+
+gds: route
+	$(call stage,$(BUILD)/gds,$(GDS_INPUTS), \
+	  rm -f $(FLOW_RESULTS)/6_* && \
+	  $(FLOW) -o $(FLOW_RESULTS)/5_route.odb -o $(FLOW_RESULTS)/5_route.sdc finish && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(BUILD)/gds/cfr.odb && \
+	  cp $(FLOW_RESULTS)/6_final.def $(BUILD)/gds/cfr.def && \
+	  cp $(FLOW_RESULTS)/6_final.v $(BUILD)/gds/cfr.v && \
+	  cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/gds/cfr.gds)
+
+# picture of the routed block for the documents
+picture: doc/layout.png
+doc/layout.png: gds flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen CFR_DEF=$(BUILD)/gds/cfr.def CFR_IMAGE=$@ \
+	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
+
+# equivalence of a netlist with the RTL, the synthesized one unless NETLIST names another
+NETLIST ?= $(BUILD)/synth/cfr.v
+
+equiv: synth
+	$(EQUIVALENCE)
+
+# the whole sign-off on a clean rebuild, then the project's own checks on the final netlist
+signoff: gds
+	signoff run signoff/cfr.toml --out build/signoff/cfr
+	$(MAKE) check-latency check-grid-current
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/gds/cfr.v
+	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/gds/cfr.v
+
+# layout checks of the sign-off command on the routed block, as CI runs them
+layout-checks: gds
+	signoff run signoff/cfr.toml --only slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna,placement,macros,grid --out build/signoff-layout
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk \
@@ -72,15 +127,17 @@ test:
 
 # own checks beside the sign-off command
 CHECKS = $(BUILD)/checks
-SCAN_NETLIST ?= $(BUILD)/route/cfr.v
+SCAN_NETLIST ?= $(BUILD)/gds/cfr.v
 SIGNOFF_RUN ?= build/signoff/cfr
 TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 check-latency:
 	python3 scripts/check_latency.py --simulator "$(SIMULATOR)" --out $(CHECKS)/latency
 
+RESET_NETLIST ?= $(BUILD)/synth/cfr.v
+
 check-reset: synth
-	python3 scripts/check_reset.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(BUILD)/synth/cfr.v --out $(CHECKS)/reset
+	python3 scripts/check_reset.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(RESET_NETLIST) --out $(CHECKS)/reset
 
 check-scan:
 	python3 scripts/check_scan.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan
@@ -90,6 +147,9 @@ check-grid-current:
 
 # what CI runs on every landing
 ci: test check-latency check-reset check-floorplan early
+	$(MAKE) layout-checks
+	$(MAKE) equiv NETLIST=$(BUILD)/gds/cfr.v
+	$(MAKE) check-scan
 
 clean:
 	rm -rf $(BUILD)

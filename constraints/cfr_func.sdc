@@ -25,6 +25,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [get_ports {s_axis_* win_strobe}]
 set_load 0.050 [get_ports m_axis_*]
 set_load 0.020 [get_ports cfg_*]
+set_load 0.020 [get_ports scan_out*]
 
 # sample stream
 set core_outside [at_mean_arrival clk_core]
@@ -45,6 +46,21 @@ set_input_delay {*}$cfg_outside -max 9.000 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0.000 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 9.000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.000 $cfg_outputs
+
+# scan ports, quiet in functional mode
+# chain 15 holds the clk_cfg flops, the other fifteen chains the clk_core flops
+set cfg_chain_in [get_ports {scan_in[15]}]
+set cfg_chain_out [get_ports {scan_out[15]}]
+set core_chain_in [delete_from_list [get_ports scan_in*] $cfg_chain_in]
+set core_chain_out [delete_from_list [get_ports scan_out*] $cfg_chain_out]
+set_input_delay {*}$core_outside -max 3.000 $core_chain_in
+set_input_delay {*}$core_outside -min 0.000 $core_chain_in
+set_output_delay {*}$core_outside -max 3.000 $core_chain_out
+set_output_delay {*}$core_outside -min 0.000 $core_chain_out
+set_input_delay {*}$cfg_outside -max 3.000 $cfg_chain_in
+set_input_delay {*}$cfg_outside -min 0.000 $cfg_chain_in
+set_output_delay {*}$cfg_outside -max 3.000 $cfg_chain_out
+set_output_delay {*}$cfg_outside -min 0.000 $cfg_chain_out
 
 # resets
 # reset pins are asserted asynchronously and released through synchronizers, so only their delay is bounded

@@ -21,7 +21,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_t
 
 # synthesis
 export SYNTH_NETLIST_FILES = $(CFR_BUILD)/synth/cfr.v
-export SDC_FILE = constraints/cfr_func.sdc
+export SDC_FILE = constraints/cfr_flow.sdc
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
@@ -49,7 +49,22 @@ export MAX_ROUTING_LAYER = Metal5
 # placement, a little denser than the 55% that the cells fill of the rows, so logic can gather at its macros
 export PLACE_DENSITY = 0.62
 
-# clock tree and repair
+# scan chains, stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export CFR_SCAN_CHAINS = $(CFR_BUILD)/place/scan_chains.tsv
+
+# clock tree, at most 8 sinks a buffer as the Liberty fanout limit asks
+# no buffer distance is set, because the tree builder spaces its own repeaters and a distance of
+# 160 um took the tree from 12 to 36 levels and its latency from 1.8 to 2.4 ns
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = flow/clock_tree_prepare.tcl
+export POST_CTS_TCL = flow/clock_tree_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CFR_SDC = constraints/cfr_flow.sdc
+# the SRAM clocks join the ungated tree at least this many cell levels above their capture flops
+export CFR_SRAM_CLOCK_LEAD = 2
+
+# timing repair
 # hold into the SRAMs needs this margin at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
 

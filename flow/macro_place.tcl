@@ -86,7 +86,7 @@ foreach stage {1 2} half_centre [list [expr {($core_left + $middle) / 2}] [expr 
   foreach index $centred {
     set x [expr {$x + $delay_width + $channel}]
     put [dict get $kernels $stage $index] $x [expr {$centre_line - $height / 2}] R0
-    create_blockage -region [list [expr {$x - $channel}] [expr {$y - $mouth}] $x [expr {$y + $delay_height}]] -soft
+    create_blockage -region [list [expr {$x - $channel}] [expr {$y - $mouth}] $x [expr {$y + $delay_height + $mouth}]] -soft
   }
 }
 

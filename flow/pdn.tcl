@@ -14,11 +14,6 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 12.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# a Metal5 strap blocks the rail stacks beneath it, so each lies on a rail of its own net and joins it,
-# with the other net's strap an odd number of rows away
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 158.76 -offset 74.6
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid, Metal5 across the vertical Metal4 supply pins
 define_pdn_grid -name sram -macro -cells [list $::env(KERNEL_SRAM) $::env(DELAY_SRAM)] -grid_over_boundary

@@ -1,15 +1,34 @@
+define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
 }
 read_db $::env(CFR_DB)
+
+# port budgets count from the tree once it is built
+set stage $::env(CFR_STAGE)
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+switch $stage {
+  place - cts { estimate_parasitics -placement }
+  grt { estimate_parasitics -global_routing }
+  route {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef [file rootname $::env(CFR_REPORT)].spef
+    read_spef [file rootname $::env(CFR_REPORT)].spef
+  }
+}
 set report [open $::env(CFR_REPORT) w]
 
-# setup at the slow corner
+# setup and hold over both corners
 puts $report [format "setup wns %.3f ns" [worst_slack -max]]
 puts $report [format "setup tns %.3f ns" [total_negative_slack -max]]
+puts $report [format "hold wns %.3f ns" [worst_slack -min]]
+puts $report [format "hold tns %.3f ns" [total_negative_slack -min]]
 
 # allocator loop, from and to the allocator registers of both stages
 set allocator [lmap cell [get_cells -hierarchical u_stage*.u_allocator.*] {
@@ -36,4 +55,11 @@ list_paths $report "worst setup paths without the resets" [lmap path $worst {
   if {[$path check_role] ne "setup"} continue
   set path
 }]
+
+# clock trees
+if {$stage ne "place"} {
+  with_output_to_variable latency {report_clock_latency -include_internal_latency}
+  with_output_to_variable skew {report_clock_skew -setup}
+  puts $report "\n$latency\n$skew"
+}
 close $report

@@ -148,8 +148,12 @@ def check(floorplan, placed, config):
                 misses.append(f"{name} is not on the south core edge in MX ({macro[4]})")
             if row == "north" and (abs(top - core[3]) > 1e-3 or macro[4] != "N"):
                 misses.append(f"{name} is not on the north core edge in R0 ({macro[4]})")
-        if master == DELAY and abs((bottom + top) / 2 - middle_y) > ROW_HEIGHT:
+        if (master == DELAY or cpg and int(cpg[1]) >= 4) and abs((bottom + top) / 2 - middle_y) > ROW_HEIGHT:
             misses.append(f"{name} is off the horizontal centre line")
+        if master == KERNEL and cpg and int(cpg[1]) >= 4:
+            beside = [d for d in macros if d[1] == DELAY and re.search(rf"u_stage{stage[1] if stage else ''}\W", d[0])]
+            if macro[4] != "N" or not any(abs(left - box(d, size)[2] - CHANNEL) < 1e-3 for d in beside):
+                misses.append(f"{name} is not in R0 one channel east of its stage's delay SRAM")
         halo = (left - HALO_X + 1e-3, bottom - HALO_Y + 1e-3, right + HALO_X - 1e-3, top + HALO_Y - 1e-3)
         if any(overlaps(row, halo) for row in placed.rows):
             misses.append(f"rows reach into the halo of {name}")
@@ -184,12 +188,12 @@ def check(floorplan, placed, config):
                 if not -1e-3 <= gap <= CAPTURE_BAND or cell[0] < left - 1e-3 or cell[2] > right + 1e-3:
                     misses.append(f"{name} captures {source[0][0]}/{source[0][1]} away from its pin edge")
 
-    # soft blockages over every channel between macros of one row
+    # soft blockages over every channel between macros side by side
     for one in macros:
         for other in macros:
             a, b = box(one, size), box(other, size)
-            if abs(a[1] - b[1]) < 1e-3 and 0 < b[0] - a[2] <= CHANNEL + 1e-3:
-                mouth = (a[2], a[1], b[0], a[3])
+            if a[1] < b[3] and b[1] < a[3] and 0 < b[0] - a[2] <= CHANNEL + 1e-3:
+                mouth = (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
                 if not any(s[0] <= mouth[0] + 1e-3 and s[2] >= mouth[2] - 1e-3 and s[1] <= mouth[1] + 1e-3
                            and s[3] >= mouth[3] - 1e-3 for s in placed.soft):
                     misses.append(f"no soft blockage over the channel between {one[0]} and {other[0]}")

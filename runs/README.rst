@@ -1,0 +1,30 @@
+Runs
+====
+
+Every figure below is at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners
+together for hold, with 5% derates and the specification's uncertainties. Placement and global
+route use estimated wires. The routed figures use wires extracted with the platform's rules. The
+SRAM timing comes from the kit's slow and fast Liberty views.
+
+================  =========================  =========  ========  ==========  ===================  =========  ==========================
+run               stage reached              WNS (ns)   TNS (ns)  worst hold  overflow             DRC        area (um2, cells + macros)
+================  =========================  =========  ========  ==========  ===================  =========  ==========================
+placement_4cpg    detailed placement         +0.420     0.000     not timed   not routed           not run    1,987,632
+placement_5cpg    detailed placement         +0.330     0.000     not timed   not routed           not run    2,429,846
+route_first       clock tree                 +0.413     0.000     +0.080      not routed           not run    2,459,502
+route_first       global route               +0.293     0.000     +0.099      5,404 tracks         not run    2,465,925
+route_first       detailed route and GDS     +0.387     0.000     +0.073      as above             0          2,465,930
+================  =========================  =========  ========  ==========  ===================  =========  ==========================
+
+The overflow is counted against the reduced capacity that the layer adjustments leave for the
+global router. Every edge that exceeds it still has free tracks, and the detailed router finished
+without a violation. Hold is repaired only after the clock tree, so the placement runs carry no hold
+figure. The allocator loop is reported on its own line of every timing report. Its worst setup
+slack was +1.584 ns in placement_4cpg, +1.870 ns in placement_5cpg and +2.281 ns after routing.
+
+Records of the runs that decided something:
+
+- ``placement_4cpg.rst``, the placement at four CPGs a stage
+- ``placement_5cpg.rst``, the placement at five CPGs a stage with the scan chains stitched
+- ``route_first.rst``, the clock tree, the first route and the GDS
+- ``trial_synthesis.rst``, the synthesis that set five CPGs a stage
