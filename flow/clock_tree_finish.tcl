@@ -71,12 +71,63 @@ dict for {sram clock_pins} $pins_by_sram {
   $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [lindex $chosen 1]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm X] connect $net
   foreach iterm $clock_pins {
     $iterm connect $net
   }
   utl::info FLW 952 "[$sram getName] clocked from [[lindex $chosen 1] getName], [lindex $chosen 0] levels above its capture flops"
+}
+# loads of a net moved behind a new cell placed at the centre of those loads
+proc drive_through {net loads master name} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $cell setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $branch
+}
+
+# the clock pins drive at most 8 loads, the Liberty fanout limit, so a root with more loads is
+# split into groups of neighbours, each behind its own buffer
+set root_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach port {clk_core clk_cfg} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lsort -command {apply {{a b} {
+    expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
+  }}} [$net getITerms]]
+  if {[llength $loads] <= 8} continue
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    drive_through $net $members $root_master ${port}_root_$group
+  }
+  utl::info FLW 953 "$port root split into $groups buffers of at most $size loads"
+}
+
+# a scan input reaches its first flop with no logic between, and the tester may change it right
+# after the clock edge, so each scan input passes a delay cell to keep hold at the fast corner
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  set name [string map {\[ _ \] ""} [$bterm getName]]_hold
+  drive_through $net $loads $delay_master $name
 }
 global_connect
 

@@ -126,11 +126,12 @@ proc link {net from to connect} {
   if {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1]) > $::longest_link} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    # a net never takes the name of a cell, which a netlist could not declare
     set buffer [odb::dbInst_create $block $::buffer_master "scan_link_$buffers"]
     $buffer setLocation [expr {round([lindex $from 0] * $dbu)}] [expr {round([lindex $from 1] * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "scan_link_$buffers"]
+    set net [odb::dbNet_create $block "scan_link_${buffers}_net"]
     [$buffer findITerm X] connect $net
     incr buffers
   }
@@ -177,6 +178,12 @@ foreach chain $chains {
     odb::dbNet_destroy $tie_net
   }
   link $previous $from [centre [$scan_out getBBox]] [list $scan_out connect]
+
+  # the netlist writer declares a net that drives an output port only under the port's own name
+  set out_net [$scan_out getNet]
+  if {[$out_net getName] ne [$scan_out getName]} {
+    $out_net rename [$scan_out getName]
+  }
   utl::info FLW 942 "chain $chain_index on $clock: [llength $chain] flops"
   incr chain_index
 }
