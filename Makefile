@@ -5,7 +5,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route gds picture signoff early check-floorplan test ci clean \
-  check-latency check-reset check-scan check-grid-current equiv layout-checks
+  check-latency check-reset check-scan check-grid-current equiv layout-checks views
 
 all: place
 
@@ -94,6 +94,26 @@ doc/layout.png: gds flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen CFR_DEF=$(BUILD)/gds/cfr.def CFR_IMAGE=$@ \
 	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
 
+# hand-off views, each timing model in a session with its own corner alone
+VIEWS = $(BUILD)/views
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+FAST_VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+VIEW_ENV = CFR_DB=$(FLOW_RESULTS)/6_final.odb CFR_SDC=constraints/cfr_func.sdc \
+  CFR_SPEF=$(FLOW_RESULTS)/6_final.spef CFR_VIEW_DIR=$(VIEWS)
+
+views: gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	$(VIEW_ENV) CFR_VIEW_CORNER=slow CFR_VIEW_LIBS="$(SLOW_VIEW_LIBS)" $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/slow.log
+	$(VIEW_ENV) CFR_VIEW_CORNER=fast CFR_VIEW_LIBS="$(FAST_VIEW_LIBS)" $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/fast.log
+	cp $(BUILD)/gds/cfr.gds $(BUILD)/gds/cfr.v $(VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/cfr.spef
+	cp constraints/cfr_func.sdc constraints/cfr_shift.sdc $(VIEWS)/
+
 # equivalence of a netlist with the RTL, the synthesized one unless NETLIST names another
 NETLIST ?= $(BUILD)/synth/cfr.v
 
@@ -123,7 +143,7 @@ test:
 	python3 -m pytest -q model
 	python3 model/gen_cases.py >$(BUILD)-cases.log
 	git diff --exit-code --stat -- tests/cases
-	signoff run signoff/cfr.toml --only lock,design,bench,mutants --out build/signoff-test
+	signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff-test
 
 # own checks beside the sign-off command
 CHECKS = $(BUILD)/checks

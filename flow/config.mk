@@ -30,6 +30,8 @@ export CFR_ASPECT_RATIO = 2
 export CFR_CORE_MARGIN = 20
 export CFR_MAX_DIE_MM2 = 7
 export CFR_CHANNEL = 40
+# outline frozen with the RTL, derived once from 63% starting utilization (see the specification)
+export CFR_FROZEN_CORE = 2800.32 1330.56
 # 88 north pins at two tracks each, with room for the halos on both sides
 export CFR_PIN_GAP = 120
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl

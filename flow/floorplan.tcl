@@ -41,6 +41,13 @@ set core_area [expr {($cell_area + $scan_area + $macro_area) / ($::env(CFR_START
 set core_width [expr {max(sqrt($core_area * $::env(CFR_ASPECT_RATIO)), $row_width, $centre_width)}]
 set core_height [expr {floor($core_area / $core_width / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# from RTL freeze on the outline stays as frozen, and the utilization follows the netlist
+if {[info exists ::env(CFR_FROZEN_CORE)]} {
+  lassign $::env(CFR_FROZEN_CORE) core_width core_height
+  utl::info FLW 903 [format "frozen core, starting utilization %.1f%%" \
+    [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set margin_x [expr {ceil($::env(CFR_CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CFR_CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
