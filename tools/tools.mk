@@ -14,3 +14,6 @@ NETLIST_SIMULATOR = $(SIMULATOR) -nospecify
 
 # equivalence of NETLIST with the RTL, guided by the synthesis stages
 EQUIVALENCE = tools/equiv.sh $(BUILD)/equiv $(NETLIST) $(BUILD)/synth/stages $(RTL_FILES)
+
+# hand-off timing model and abstract of one corner, from the final database
+VIEW_TOOL = laypnr -exit -no_init -threads 8 -no_splash
