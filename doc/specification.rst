@@ -398,8 +398,42 @@ end, register file and tracker sit at the north centre under the control pins.
 Stream input pins are at mid-height on the west edge and output pins at
 mid-height on the east edge, control, strobe, clock and reset pins on the north
 edge and the test pins on the south edge. The derivation of the outline and
-the grid are in the plan's floorplan section as built by flow/floorplan.tcl and
-flow/pdn.tcl, and the figures of the current layout are in runs/.
+the grid are built by flow/floorplan.tcl and flow/pdn.tcl, and the figures of
+each layout are in runs/.
+
+The outline was derived once, at RTL freeze, from the synthesized netlist with
+scan flops:
+
+===================================================  ======================
+quantity                                             value
+===================================================  ======================
+standard cells entering placement, scan included     1,446,157 um2
+of which the scan flops add                          156,024 um2
+macros (10 kernel and 2 delay-line SRAMs)            901,032 um2
+core area at 63% starting utilization                3,725,697 um2
+width at 2:1                                         2,729.7 um
+centre line, 2 x (702.83 + 40 + 596.48) + 3 x 40 um  2,798.6 um
+core, rounded to rows and sites                      2,800.32 x 1,330.56 um
+die, with a margin of 20.16 um and 22.68 um          2,840.64 x 1,375.92 um
+die area                                             3.908 mm2
+===================================================  ======================
+
+The centre line of delay-line and fifth kernel SRAMs is wider than a core of
+2:1, so the core is 2.10:1. The power grid has Metal1 rails joined directly to
+vertical TopMetal1 straps of 4 um every 50.4 um for each net, and Metal5
+straps every 20 um over the SRAMs, crossing their Metal4 supply pins. The
+sparse Metal5 straps over the core that the plan drew were left out: each lay
+over a rail of its own net, and their via stacks walled off Metal2 and Metal4
+along the whole strap, which took the global route's overflow from 4,584 to
+25,245 tracks (runs/grid_straps.rst). The static drop is 0.05% or less on
+each rail (runs/signoff_first.rst).
+
+RTL freeze
+----------
+
+The RTL is frozen from commit fe2b110 on, with the outline above
+(CFR_FROZEN_CORE in flow/config.mk). From then on an RTL change needs a reason
+from a report, a review or a failing test, written in its commit message.
 
 Each clock has its own tree from its pin at the north centre, with at most 8
 sinks a buffer (the Liberty fanout limit). The SRAM read data reaches the pins
