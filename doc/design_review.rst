@@ -120,10 +120,11 @@ Findings
        serially after the write. Both budgets and the finished ratio take
        effect together at the first strobe after the division has ended
        (specification, Configuration).
-     - top-level run budget (a budget written while peaks are allocated
-       takes effect with its ratio at the next strobe). A write that lands
-       in the 17 cycles before a strobe is not tested at the top, because
-       the control port's landing cycle varies by more than that window
+     - top-level run budget: a budget written while peaks are allocated
+       takes effect with its ratio at the next strobe, and a write that
+       lands 3 to 14 cycles before a strobe stays pending through it; the
+       budget unit bench places writes at every distance from 0 to 20
+       cycles before a strobe
 
 Recomputed figures
 ------------------
