@@ -5,7 +5,7 @@ The first whole run of the sign-off command, ``signoff run signoff/cfr.toml``
 in both modes (func and shift) at the slow, typical and fast corners, was made
 on the routed layout of route_first with two fixes in the post-CTS hook: the
 clk_cfg root split into two buffers of at most 7 loads, and a delay cell on
-each scan input. It took about 50 minutes with the extra DRC rules.
+each scan input.
 
 Verdict and failures
 --------------------
@@ -58,6 +58,12 @@ joins the block, so it is the block's own share of the drop. The grid current
 check (``make check-grid-current``) passed on the same run, with the worst
 segment at 44% of the technology LEF's limit (Metal4 inside an SRAM's supply
 pin, VSS).
+
+The drc check had found no marker in the kit's front-end, back-end and well
+rules and in five of its six groups of extra rules after about 40 minutes,
+when the run was stopped so that a whole run could be made on the rebuilt
+layout (runs/signoff_final.rst). Its verdict, and the goals, faults and record
+checks, are therefore not part of this record.
 
 Not covered by this record
 --------------------------
