@@ -6,19 +6,20 @@ together for hold, with 5% derates and the specification's uncertainties. Placem
 route use estimated wires. The routed figures use wires extracted with the platform's rules. The
 SRAM timing comes from the kit's slow and fast Liberty views.
 
-==============  =========================  ========  ========  ==========  ===============  =========  ==========================
-run             stage reached              WNS (ns)  TNS (ns)  worst hold  overflow         DRC        area (um2, cells + macros)
-==============  =========================  ========  ========  ==========  ===============  =========  ==========================
-placement_4cpg  detailed placement         +0.420    0.000     not timed   not routed       not run    1,987,632
-placement_5cpg  detailed placement         +0.330    0.000     not timed   not routed       not run    2,429,846
-route_first     clock tree                 +0.413    0.000     +0.080      not routed       not run    2,459,502
-route_first     global route               +0.293    0.000     +0.099      5,404 tracks     not run    2,465,925
-route_first     detailed route and GDS     +0.387    0.000     +0.073      as above         0          2,465,930
-grid_straps     global route, core Metal5  +0.208    0.000     not timed   25,245 tracks    not run    not read
-grid_straps     global route, rails only   +0.330    0.000     not timed   4,584 tracks     not run    not read
-route_second    detailed route and GDS     +0.358    0.000     +0.062      5,441 tracks     0          2,468,632
-signoff_first   whole sign-off run         +0.270    0.000     +0.065      as route_second  see below  2,468,632
-==============  =========================  ========  ========  ==========  ===============  =========  ==========================
+==============  =========================  ========  ========  ==========  ===============  ============  ==========================
+run             stage reached              WNS (ns)  TNS (ns)  worst hold  overflow         DRC           area (um2, cells + macros)
+==============  =========================  ========  ========  ==========  ===============  ============  ==========================
+placement_4cpg  detailed placement         +0.420    0.000     not timed   not routed       not run       1,987,632
+placement_5cpg  detailed placement         +0.330    0.000     not timed   not routed       not run       2,429,846
+route_first     clock tree                 +0.413    0.000     +0.080      not routed       not run       2,459,502
+route_first     global route               +0.293    0.000     +0.099      5,404 tracks     not run       2,465,925
+route_first     detailed route and GDS     +0.387    0.000     +0.073      as above         0             2,465,930
+grid_straps     global route, core Metal5  +0.208    0.000     not timed   25,245 tracks    not run       not read
+grid_straps     global route, rails only   +0.330    0.000     not timed   4,584 tracks     not run       not read
+route_second    detailed route and GDS     +0.358    0.000     +0.062      5,441 tracks     0             2,468,632
+signoff_first   whole sign-off run         +0.270    0.000     +0.065      as route_second  not finished  2,468,632
+signoff_final   whole sign-off run         +0.270    0.000     +0.065      as route_second  0             2,468,632
+==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
 global router. Every edge that exceeds it still has free tracks, and the detailed router finished
@@ -28,7 +29,7 @@ slack was +1.584 ns in placement_4cpg, +1.870 ns in placement_5cpg and +2.281 ns
 
 route_second is route_first with the clock-root split, the delay cells on the scan inputs and the
 net names of fe2b110, built by ``make gds`` at that commit. The grid_straps rows give WNS at
-placement. signoff_first and signoff_second are the sign-off command's own figures: the worst
+placement. The signoff rows are the sign-off command's own figures: the worst
 setup slack at the slow corner and the worst hold slack at the fast corner, over both modes.
 
 Records of the runs that decided something:
@@ -39,3 +40,4 @@ Records of the runs that decided something:
 - ``trial_synthesis.rst``, the synthesis that set five CPGs a stage
 - ``grid_straps.rst``, the core Metal5 straps that walled off the vertical layers
 - ``signoff_first.rst``, the first whole sign-off run, and signoff_second, the checks run again
+- ``signoff_final.rst``, the whole sign-off run that gave SIGNOFF PASS
