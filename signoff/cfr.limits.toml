@@ -97,3 +97,9 @@ max = 300
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline frozen at RTL freeze: die 2840.64 x 1375.92 um, from 63% starting utilization at about 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 3908000
+max = 3909000
