@@ -27,12 +27,12 @@ module cfr_detector (
   logic        [5:0]  index;
   logic        [11:0] table_entry [64];
   logic        [5:0]  read_index;
-  logic signed [27:0] product_i;
-  logic signed [27:0] product_q;
+  logic signed [11:0] product_i;
+  logic signed [11:0] product_q;
   logic signed [11:0] error_i;
   logic signed [11:0] error_q;
-  logic signed [24:0] split_i;
-  logic signed [24:0] split_q;
+  logic signed [11:0] split_i;
+  logic signed [11:0] split_q;
   logic signed [11:0] error_i_hold;
   logic signed [11:0] error_q_hold;
   logic signed [11:0] error_g_i;
@@ -116,13 +116,14 @@ module cfr_detector (
   end
 
   // p+5: x * s, with the rounding constant of e added in the product
+  // only bits 27:16 are stored, because e takes no other bit of the product
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_i <= 28'sd0;
-      product_q <= 28'sd0;
+      product_i <= 12'sd0;
+      product_q <= 12'sd0;
     end else begin
-      product_i <= 28'(sample_i[4] * $signed({1'b0, scale})) + 28'sd32768;
-      product_q <= 28'(sample_q[4] * $signed({1'b0, scale})) + 28'sd32768;
+      product_i <= 12'((28'(sample_i[4] * $signed({1'b0, scale})) + 28'sd32768) >>> 16);
+      product_q <= 12'((28'(sample_q[4] * $signed({1'b0, scale})) + 28'sd32768) >>> 16);
     end
   end
 
@@ -132,29 +133,30 @@ module cfr_detector (
       error_i <= 12'sd0;
       error_q <= 12'sd0;
     end else begin
-      error_i <= 12'(product_i >>> 16);
-      error_q <= 12'(product_q >>> 16);
+      error_i <= product_i;
+      error_q <= product_q;
     end
   end
 
   // p+7: a * e, with the rounding constant of eG added in the product
+  // only bits 23:12 are stored, because eG takes no other bit of the product
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      split_i <= 25'sd0;
-      split_q <= 25'sd0;
+      split_i <= 12'sd0;
+      split_q <= 12'sd0;
       error_i_hold <= 12'sd0;
       error_q_hold <= 12'sd0;
     end else begin
-      split_i <= 25'($signed({1'b0, split}) * error_i + 25'sd2048);
-      split_q <= 25'($signed({1'b0, split}) * error_q + 25'sd2048);
+      split_i <= 12'(25'($signed({1'b0, split}) * error_i + 25'sd2048) >>> 12);
+      split_q <= 12'(25'($signed({1'b0, split}) * error_q + 25'sd2048) >>> 12);
       error_i_hold <= error_i;
       error_q_hold <= error_q;
     end
   end
 
   // p+8: eG and eL
-  assign error_g_i = 12'(split_i >>> 12);
-  assign error_g_q = 12'(split_q >>> 12);
+  assign error_g_i = split_i;
+  assign error_g_q = split_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -35,7 +35,6 @@ module cfr_stage #(
   logic [1:0]  active_delay;
   logic        active;
   logic        active_before;
-  logic [3:0]  active_trail;
   logic [19:0] threshold_delay [2];
   logic [3:0]  shift_delay [2];
   logic [7:0]  guard_delay [2];
@@ -100,7 +99,6 @@ module cfr_stage #(
     if (!rst_n) begin
       active_delay <= 2'd0;
       active_before <= 1'b0;
-      active_trail <= 4'd0;
       exhausted_delay <= 2'd0;
       for (int n = 0; n < 2; n++) begin
         threshold_delay[n] <= 20'd0;
@@ -111,7 +109,6 @@ module cfr_stage #(
     end else begin
       active_delay <= {active_delay[0], cfg_active};
       active_before <= active_delay[1];
-      active_trail <= {active_trail[2:0], active_delay[1]};
       exhausted_delay <= {exhausted_delay[0], budget_exhausted};
       threshold_delay[0] <= cfg_threshold;
       threshold_delay[1] <= threshold_delay[0];
@@ -129,6 +126,16 @@ module cfr_stage #(
 
   // detector and allocator clock
   if (GATED) begin : g_gate
+    logic [3:0] active_trail;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_trail <= 4'd0;
+      end else begin
+        active_trail <= {active_trail[2:0], active_delay[1]};
+      end
+    end
+
     assign detector_enable = active || (|active_trail) || scale_write || scale_read;
 
     cfr_clock_gate u_clock_gate (
