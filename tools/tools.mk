@@ -17,3 +17,6 @@ EQUIVALENCE = tools/equiv.sh $(BUILD)/equiv $(NETLIST) $(BUILD)/synth/stages $(R
 
 # hand-off timing model and abstract of one corner, from the final database
 VIEW_TOOL = laypnr -exit -no_init -threads 8 -no_splash
+
+# clock tree figures of one corner, from the final database
+REPORT_TOOL = laypnr -exit -no_init -threads 2 -no_splash
