@@ -114,6 +114,18 @@ views: gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/cfr.spef
 	cp constraints/cfr_func.sdc constraints/cfr_shift.sdc $(VIEWS)/
 
+# clock insertion delay and skew at the port registers and the SRAM clock pins, a session a corner
+CLOCK_DIR ?= $(BUILD)/clock
+CLOCK_ENV = CFR_DB=$(BUILD)/gds/cfr.odb CFR_SDC=constraints/cfr_func.sdc CFR_SPEF=$(FLOW_RESULTS)/6_final.spef
+
+.PHONY: clock-report
+clock-report: gds
+	mkdir -p $(CLOCK_DIR)
+	$(CLOCK_ENV) CFR_CLOCK_CORNER=slow CFR_CLOCK_LIBS="$(SLOW_VIEW_LIBS)" CFR_CLOCK_REPORT=$(CLOCK_DIR)/clock_slow.rpt \
+	  $(REPORT_TOOL) flow/report_clock.tcl >$(CLOCK_DIR)/clock_slow.log
+	$(CLOCK_ENV) CFR_CLOCK_CORNER=fast CFR_CLOCK_LIBS="$(FAST_VIEW_LIBS)" CFR_CLOCK_REPORT=$(CLOCK_DIR)/clock_fast.rpt \
+	  $(REPORT_TOOL) flow/report_clock.tcl >$(CLOCK_DIR)/clock_fast.log
+
 # equivalence of a netlist with the RTL, the synthesized one unless NETLIST names another
 NETLIST ?= $(BUILD)/synth/cfr.v
 
@@ -134,6 +146,14 @@ layout-checks: gds
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(BUILD)/floorplan/cfr.def --placed $(BUILD)/place/cfr.def
+
+# each bad input stands for both DEFs and must end in a miss, not a pass or an unreadable input
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	for def in tests/cases/check_floorplan_bad*.def; do \
+	  python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $$def --placed $$def; \
+	  test $$? -eq 1 || exit 1; \
+	done
 
 early: place
 	signoff run signoff/cfr.toml --early $(BUILD)/place/cfr.def --out $(BUILD)/early
@@ -166,7 +186,7 @@ check-grid-current:
 	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
 
 # what CI runs on every landing
-ci: test check-latency check-reset check-floorplan early
+ci: test check-latency check-reset check-floorplan check-floorplan-bad early
 	$(MAKE) layout-checks
 	$(MAKE) equiv NETLIST=$(BUILD)/gds/cfr.v
 	$(MAKE) check-scan

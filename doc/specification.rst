@@ -120,7 +120,9 @@ input register to the first tap at the subtractor) is 15 cycles. The pulse-sum
 register holds two group sums of at most three pulses each for every CPG count
 from 2 to 5, and the subtractor takes both groups. The rounding constants of e
 and of eG are added inside their products (cycles p+5 and p+7), which changes
-no result.
+no result. Those two registers keep only the 12 bits of each product that e and
+eG take, so the register of cycle p+5 already holds e[p] and the one of cycle
+p+6 delays it by one cycle.
 
 Peak detector
 -------------
@@ -391,15 +393,17 @@ Floorplan and clocking
 ----------------------
 
 The data flows west to east. Stage one takes the west half of the core and
-stage two the east half. The kernel SRAMs form two rows along the north and
-south core edges with their pins facing the core, the delay-line SRAM of each
-stage lies on the horizontal centre line of its half, and the control front
-end, register file and tracker sit at the north centre under the control pins.
-Stream input pins are at mid-height on the west edge and output pins at
-mid-height on the east edge, control, strobe, clock and reset pins on the north
-edge and the test pins on the south edge. The derivation of the outline and
-the grid are built by flow/floorplan.tcl and flow/pdn.tcl, and the figures of
-each layout are in runs/.
+stage two the east half. Four kernel SRAMs of each stage form two rows along
+the north and south core edges with their pins facing the core. The delay-line
+SRAM of each stage lies on the horizontal centre line of its half with its
+pins facing south, and the stage's fifth kernel SRAM stands beside it, one
+40 um channel to the east, turned by 90 degrees (R90) so that its pins face
+east. The control front end, register file and tracker sit at the north centre
+under the control pins. Stream input pins are at mid-height on the west edge
+and output pins at mid-height on the east edge, control, strobe, clock and
+reset pins on the north edge and the test pins on the south edge. The outline
+and the grid are built by flow/floorplan.tcl, flow/macro_place.tcl and
+flow/pdn.tcl, and the figures of each layout are in runs/.
 
 The outline was derived once, at RTL freeze, from the synthesized netlist with
 scan flops:
@@ -419,14 +423,70 @@ die area                                             3.908 mm2
 ===================================================  ======================
 
 The centre line of delay-line and fifth kernel SRAMs is wider than a core of
-2:1, so the core is 2.10:1. The power grid has Metal1 rails joined directly to
-vertical TopMetal1 straps of 4 um every 50.4 um for each net, and Metal5
-straps every 20 um over the SRAMs, crossing their Metal4 supply pins. The
-sparse Metal5 straps over the core that the plan drew were left out: each lay
-over a rail of its own net, and their via stacks walled off Metal2 and Metal4
-along the whole strap, which took the global route's overflow from 4,584 to
-25,245 tracks (runs/grid_straps.rst). The static drop is 0.05% or less on
-each rail (runs/signoff_first.rst).
+2:1, so the core is 2.10:1. That width counts the fifth kernel SRAMs lying
+down, as they were placed until the global route was made clean. Lying down,
+the four SRAMs of the centre line left only 202 um of it to the vertical routes
+between the north and south halves, since the SRAMs block Metal2 to Metal4 over
+their whole area, and the global route overflowed there by 5,441 tracks.
+Standing, the fifth kernel SRAMs leave 1,157 um (runs/global_route_clean.rst).
+
+Each clock has its own tree from its pin at the north centre, with at most 8
+sinks a buffer (the Liberty fanout limit). The SRAM read data reaches the pins
+5.26 ns after the clock at the slow corner, so it is captured by flip-flops
+placed at the macro pins, and the SRAM clock pins take an early branch of the
+tree.
+
+Power grid
+----------
+
+The grid has Metal1 rails joined directly to vertical TopMetal1 straps of
+4 um, which are the block's supply pins. VDD and VSS straps alternate every
+50.4 um, so each net has a strap every 100.8 um. Each rail joins each strap of
+its net through a via stack of two cuts a layer. Over every SRAM that lies
+down, Metal5 straps of 2 um every 20 um cross its vertical Metal4 supply pins
+and join the TopMetal1 straps above. A standing SRAM's supply pins run
+east-west, under the TopMetal1 straps, which reach them through via stacks.
+The core has no Metal5 straps. Each lay over a rail of its own net, and their
+via stacks walled off Metal2 and Metal4 along the whole strap, which took the
+global route's overflow from 4,584 to 25,245 tracks (runs/grid_straps.rst).
+
+The static drop on each rail may be 3% of 1.2 V, the specification's limit,
+of which the block takes 1% (12 mV) and leaves 2% to the chip's grid and
+package. The chip is taken to feed the block through horizontal TopMetal2
+straps of each net, no more than 200 um apart and at least 10 um wide, joined
+to every TopMetal1 strap of the same net. The grid is sized for twice the
+power of the sustained workload at the typical corner (70.5 mW in
+runs/signoff_final.rst), to cover higher activity and the fast corner. The
+sheet resistances and current limits are those of the kit's technology LEF.
+
+============================================================  =================
+quantity                                                      value
+============================================================  =================
+design current per rail, 2 x 70.5 mW / 1.2 V                  118 mA
+mean current density over the core (3.726 mm2)                31.6 mA/mm2
+rail current per um, one row of 3.78 um                       0.12 uA/um
+rail resistance, Metal1 0.44 um at 0.135 ohm/sq               0.307 ohm/um
+strap current per um, one strap pitch of 100.8 um             3.2 uA/um
+strap resistance, TopMetal1 4 um at 0.021 ohm/sq              5.3 mohm/um
+rail drop between straps, i r P^2 / 8, P = 100.8 um           0.05 mV
+strap drop between chip feeds, i r F^2 / 8, F = 200 um        0.08 mV
+block drop, against a share of 12 mV                          0.13 mV
+rail current into a strap, against 0.44 mA (Metal1 1 mA/um)   12 uA
+via stack current, against 0.8 mA (2 cuts of 0.4 mA)          12 uA
+strap current at a feed, against 60 mA (TopMetal1 15 mA/um)   0.32 mA
+============================================================  =================
+
+Current and drop allow a far sparser grid. The strap pitch is set by the
+floorplan instead: every row piece and every SRAM must lie under a strap of
+each net. A standing kernel SRAM is 118.78 um wide, which holds one strap of
+each net at a pitch of 100.8 um, and rows that stay narrower than the pitch
+and a strap pair (112.8 um) are removed beside the macros. Against the earlier
+grid of a strap every 50.4 um for each net with via stacks of the strap's
+width, this grid gives most of the Metal2 and Metal4 tracks
+that the via stacks took back to the router. The drop that the sign-off
+command reports feeds each rail along the whole length of every TopMetal1
+strap, so it leaves out the strap drop between chip feeds, which the table
+above bounds.
 
 RTL freeze
 ----------
@@ -434,12 +494,6 @@ RTL freeze
 The RTL is frozen from commit fe2b110 on, with the outline above
 (CFR_FROZEN_CORE in flow/config.mk). From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit message.
-
-Each clock has its own tree from its pin at the north centre, with at most 8
-sinks a buffer (the Liberty fanout limit). The SRAM read data reaches the pins
-5.26 ns after the clock at the slow corner, so it is captured by flip-flops
-placed at the macro pins, and the SRAM clock pins take an early branch of the
-tree.
 
 Test
 ----

@@ -56,13 +56,16 @@ dict for {sram clock_pins} $pins_by_sram {
   if {$capture eq ""} {
     utl::error FLW 951 "no flop captures the read data of [$sram getName]"
   }
-  set branches [tree_above $capture]
-  set chosen [lindex $branches end]
-  foreach branch $branches {
-    if {[lindex $branch 0] >= $lead} {
+  # the net must keep room for one more load under the fanout limit of 8, its driver counted
+  set chosen ""
+  foreach branch [tree_above $capture] {
+    if {[lindex $branch 0] >= $lead && [llength [[lindex $branch 1] getITerms]] <= 8} {
       set chosen $branch
       break
     }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 954 "no tree net above the capture flops of [$sram getName] has room for its clock"
   }
 
   set name [string map {\\ "" [ _ ] _ . _} [$sram getName]]_clock

@@ -43,6 +43,8 @@ export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 # halos and channel blockages come from macro_place.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = flow/pdn.tcl
+# TopMetal1 strap pair pitch, from the grid derivation in the specification
+export CFR_STRAP_PITCH = 100.8
 
 # routing layers, with Metal1 left to the rails and pin access
 export MIN_ROUTING_LAYER = Metal2
@@ -68,7 +70,7 @@ export CFR_SRAM_CLOCK_LEAD = 2
 
 # timing repair
 # hold into the SRAMs needs this margin at the fast corner
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.13
 
 # finishing, without decap cells, which break the kit's Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -74,26 +74,31 @@ foreach {row orientation} {south MX north R0} {
   }
 }
 
-# delay SRAM on the centre line of its half, with a fifth kernel SRAM beside it
+# delay SRAM on the centre line of its half, with a fifth kernel SRAM standing beside it, turned
+# so that its pins face east; lying down, the two SRAMs walled off all but 200 um of the centre
+# line from the vertical routes between the north and south halves
 foreach stage {1 2} half_centre [list [expr {($core_left + $middle) / 2}] [expr {($middle + $core_right) / 2}]] {
   set delay [dict get $delays $stage]
   set delay_width [expr {double([[$delay getMaster] getWidth]) / $dbu}]
   set delay_height [expr {double([[$delay getMaster] getHeight]) / $dbu}]
-  set span [expr {$delay_width + [llength $centred] * ($channel + $width)}]
+  set span [expr {$delay_width + [llength $centred] * ($channel + $height)}]
   set x [expr {$half_centre - $span / 2}]
   set y [expr {$centre_line - $delay_height / 2}]
   put $delay $x $y R0
+  set x [expr {$x + $delay_width}]
   foreach index $centred {
-    set x [expr {$x + $delay_width + $channel}]
-    put [dict get $kernels $stage $index] $x [expr {$centre_line - $height / 2}] R0
+    set x [expr {$x + $channel}]
+    put [dict get $kernels $stage $index] $x [expr {$centre_line - $width / 2}] R90
     create_blockage -region [list [expr {$x - $channel}] [expr {$y - $mouth}] $x [expr {$y + $delay_height + $mouth}]] -soft
+    set x [expr {$x + $height}]
   }
 }
 
 # halos: rows end half a channel beside each macro, which empties the channels, and two rows
 # above and below it, which leaves the router room to reach the pins; capture flops take the next rows
-# a row piece narrower than 55 um can miss the TopMetal1 straps of one supply net, so it goes too
-cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y 7.56 -row_min_width 55
+# a row piece narrower than a strap pitch and pair can miss the TopMetal1 straps of one supply net,
+# so it goes too
+cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y 7.56 -row_min_width [expr {$::env(CFR_STRAP_PITCH) + 12.0}]
 
 # the flops that capture each macro's read data stay in a band just beyond its pin edge, in the
 # stretch of the band facing their own pin, because the read data arrives late in the cycle
@@ -103,13 +108,21 @@ set macro_index 0
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} continue
   set box [$inst getBBox]
-  set edge [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
-  set depth [expr {round($band * $dbu) * ([$inst getOrient] eq "MX" ? 1 : -1)}]
+  set orient [$inst getOrient]
+  set turned [expr {$orient eq "R90"}]
+  set edge [expr {$orient eq "MX" ? [$box yMax] : ($turned ? [$box xMax] : [$box yMin])}]
+  # a turned SRAM's pin edge keeps the side halo of half a channel, so its band begins beyond that
+  set reach [expr {$turned ? $channel / 2 + $band : $band}]
+  set depth [expr {round($reach * $dbu) * ($orient eq "R0" ? -1 : 1)}]
   set capture [dict create]
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
-    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-    set part [expr {int(($pin_x - [$box xMin]) / ($stretch * $dbu))}]
+    if {$turned} {
+      set along [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2 - [$box yMin]}]
+    } else {
+      set along [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2 - [$box xMin]}]
+    }
+    set part [expr {int($along / ($stretch * $dbu))}]
     foreach load [[$iterm getNet] getITerms] {
       set flop [$load getInst]
       if {[[$load getMTerm] getName] eq "D" && [regexp {^sg13g2_s?dfrbp} [[$flop getMaster] getName]]} {
@@ -120,9 +133,15 @@ foreach inst [$block getInsts] {
   dict for {part flops} $capture {
     set region [odb::dbRegion_create $block "capture_${macro_index}_$part"]
     $region setRegionType INCLUSIVE
-    set left [expr {[$box xMin] + round($part * $stretch * $dbu)}]
-    set right [expr {min([$box xMax], $left + round($stretch * $dbu))}]
-    odb::dbBox_create $region $left [expr {min($edge, $edge + $depth)}] $right [expr {max($edge, $edge + $depth)}]
+    if {$turned} {
+      set low [expr {[$box yMin] + round($part * $stretch * $dbu)}]
+      set high [expr {min([$box yMax], $low + round($stretch * $dbu))}]
+      odb::dbBox_create $region [expr {min($edge, $edge + $depth)}] $low [expr {max($edge, $edge + $depth)}] $high
+    } else {
+      set left [expr {[$box xMin] + round($part * $stretch * $dbu)}]
+      set right [expr {min([$box xMax], $left + round($stretch * $dbu))}]
+      odb::dbBox_create $region $left [expr {min($edge, $edge + $depth)}] $right [expr {max($edge, $edge + $depth)}]
+    }
     foreach flop $flops {
       $region addInst $flop
     }

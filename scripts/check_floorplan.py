@@ -152,8 +152,8 @@ def check(floorplan, placed, config):
             misses.append(f"{name} is off the horizontal centre line")
         if master == KERNEL and cpg and int(cpg[1]) >= 4:
             beside = [d for d in macros if d[1] == DELAY and re.search(rf"u_stage{stage[1] if stage else ''}\W", d[0])]
-            if macro[4] != "N" or not any(abs(left - box(d, size)[2] - CHANNEL) < 1e-3 for d in beside):
-                misses.append(f"{name} is not in R0 one channel east of its stage's delay SRAM")
+            if macro[4] != "W" or not any(abs(left - box(d, size)[2] - CHANNEL) < 1e-3 for d in beside):
+                misses.append(f"{name} is not turned R90 one channel east of its stage's delay SRAM")
         halo = (left - HALO_X + 1e-3, bottom - HALO_Y + 1e-3, right + HALO_X - 1e-3, top + HALO_Y - 1e-3)
         if any(overlaps(row, halo) for row in placed.rows):
             misses.append(f"rows reach into the halo of {name}")
@@ -181,11 +181,18 @@ def check(floorplan, placed, config):
             if flop and pin == "D" and re.match(r"sg13g2_s?dfrbp", flop[1]):
                 macro = where[source[0][0]]
                 left, bottom, right, top = box(macro, size)
-                edge = top if macro[4] == "FS" else bottom
                 cell = box(flop, size)
-                gap = cell[1] - edge if macro[4] == "FS" else edge - cell[3]
+                if macro[4] == "W":
+                    # a turned SRAM faces east, beyond the side halo
+                    gap = cell[0] - right
+                    band = HALO_X + CAPTURE_BAND
+                    outside = cell[1] < bottom - 1e-3 or cell[3] > top + 1e-3
+                else:
+                    gap = cell[1] - top if macro[4] == "FS" else bottom - cell[3]
+                    band = CAPTURE_BAND
+                    outside = cell[0] < left - 1e-3 or cell[2] > right + 1e-3
                 captured += 1
-                if not -1e-3 <= gap <= CAPTURE_BAND or cell[0] < left - 1e-3 or cell[2] > right + 1e-3:
+                if not -1e-3 <= gap <= band or outside:
                     misses.append(f"{name} captures {source[0][0]}/{source[0][1]} away from its pin edge")
 
     # soft blockages over every channel between macros side by side
