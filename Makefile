@@ -94,7 +94,8 @@ doc/layout.png: gds flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen CFR_DEF=$(BUILD)/gds/cfr.def CFR_IMAGE=$@ \
 	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
 
-# hand-off views, each timing model in a session with its own corner alone
+# hand-off views: the stand-alone constraints of each mode and corner, resolved on the final layout,
+# then each timing model in a session with its own corner alone
 VIEWS = $(BUILD)/views
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -103,16 +104,54 @@ SLOW_VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-VIEW_ENV = CFR_DB=$(FLOW_RESULTS)/6_final.odb CFR_SDC=constraints/cfr_func.sdc \
-  CFR_SPEF=$(FLOW_RESULTS)/6_final.spef CFR_VIEW_DIR=$(VIEWS)
+VIEW_SPEF = $(FLOW_RESULTS)/6_final.spef
+VIEW_ENV = CFR_DB=$(BUILD)/gds/cfr.odb CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_DIR=$(VIEWS)
+
+# the DEF is read with the flow's own technology LEF, whose via rules it uses
+VIEW_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+# stand-alone constraints of mode $(1) at corner $(2) with the libraries in $(3)
+# OpenROAD writes them, because it runs the sign-off helper itself, and the router's stand-in of the
+# helper picked another reference register for clk_core
+define view_sdc
+CFR_DEF=$(BUILD)/gds/cfr.def CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_LEFS="$(VIEW_LEFS)" CFR_VIEW_LIBS="$($(3))" \
+  CFR_SDC=constraints/cfr_$(1).sdc CFR_VIEW_CORNER=$(2) \
+  CFR_VIEW_SDC=$(VIEWS)/cfr_$(1)_$(2).sdc CFR_VIEW_SLACKS=$(VIEWS)/cfr_$(1)_$(2).slacks \
+  openroad -exit -no_init -no_splash -threads 1 flow/views_sdc.tcl >$(VIEWS)/sdc_$(1)_$(2).log
+endef
 
 views: gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	$(VIEW_ENV) CFR_VIEW_CORNER=slow CFR_VIEW_LIBS="$(SLOW_VIEW_LIBS)" $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/slow.log
-	$(VIEW_ENV) CFR_VIEW_CORNER=fast CFR_VIEW_LIBS="$(FAST_VIEW_LIBS)" $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/fast.log
+	$(call view_sdc,func,slow,SLOW_VIEW_LIBS)
+	$(call view_sdc,func,fast,FAST_VIEW_LIBS)
+	$(call view_sdc,shift,slow,SLOW_VIEW_LIBS)
+	$(call view_sdc,shift,fast,FAST_VIEW_LIBS)
+	$(VIEW_ENV) CFR_VIEW_CORNER=slow CFR_VIEW_LIBS="$(SLOW_VIEW_LIBS)" CFR_VIEW_SDC=$(VIEWS)/cfr_func_slow.sdc \
+	  $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/slow.log
+	$(VIEW_ENV) CFR_VIEW_CORNER=fast CFR_VIEW_LIBS="$(FAST_VIEW_LIBS)" CFR_VIEW_SDC=$(VIEWS)/cfr_func_fast.sdc \
+	  $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/fast.log
 	cp $(BUILD)/gds/cfr.gds $(BUILD)/gds/cfr.v $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/cfr.spef
-	cp constraints/cfr_func.sdc constraints/cfr_shift.sdc $(VIEWS)/
+	cp $(VIEW_SPEF) $(VIEWS)/cfr.spef
+
+# the views read back as the chip reads them, against the die, the interface and the flat layout
+VIEW_LEF ?= $(VIEWS)/cfr.lef
+VIEW_TABLE ?= runs/views_timing.rst
+
+.PHONY: check-views
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS) --lef $(VIEW_LEF) --tech-lef $(TECH_LEF) \
+	  --def $(BUILD)/gds/cfr.def --slow-libs "$(SLOW_VIEW_LIBS)" --fast-libs "$(FAST_VIEW_LIBS)" \
+	  --out $(CHECKS)/views $(if $(VIEW_TABLE),--table $(VIEW_TABLE)) $(VIEW_CHECK_ARGS)
+
+# the abstract with a port dropped and an obstruction on TopMetal2 must fail the read-back
+.PHONY: check-views-bad
+check-views-bad:
+	mkdir -p $(CHECKS)/views-bad
+	sed -f tests/cases/views_lef_bad.sed $(VIEWS)/cfr.lef >$(CHECKS)/views-bad/cfr.lef
+	! $(MAKE) --no-print-directory check-views VIEW_LEF=$(CHECKS)/views-bad/cfr.lef VIEW_TABLE= \
+	  VIEW_CHECK_ARGS="--only lef,netlist" CHECKS=$(CHECKS)/views-bad
 
 # clock insertion delay and skew at the port registers and the SRAM clock pins, a session a corner
 CLOCK_DIR ?= $(BUILD)/clock

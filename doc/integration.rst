@@ -11,28 +11,61 @@ behaviour is in the interface description (doc/interface.rst).
 Views
 -----
 
-``make views`` builds the hand-off set from a clean checkout into
-build/cfr/views/.
+``make views`` builds the hand-off set into build/cfr/views/ from the final
+layout, and ``make check-views`` reads it back as the chip will
+(runs/views_timing.rst).
 
-==========================  ===============================================================
-view                        content
-==========================  ===============================================================
-cfr.gds                     layout, kit cells and SRAMs merged
-cfr.lef                     abstract: outline, pins, obstructions up to TopMetal1
-cfr_slow.lib, cfr_fast.lib  timing models at 1.08 V 125 C and 1.32 V -40 C
-cfr.v                       final netlist, with scan
-cfr.spef                    parasitics of the final layout, the platform's extraction rules
-cfr_func.sdc                the functional constraints, as signed off
-cfr_shift.sdc               the scan-shift constraints, as signed off
-==========================  ===============================================================
+========================================  ================================================================
+view                                      content
+========================================  ================================================================
+cfr.gds                                   layout, kit cells and SRAMs merged
+cfr.lef                                   abstract: outline, pins, obstructions up to TopMetal1
+cfr_slow.lib, cfr_fast.lib                timing models at 1.08 V 125 C and 1.32 V -40 C, functional mode
+cfr.v                                     final netlist, with scan
+cfr.spef                                  parasitics of the final layout at nominal extraction
+cfr_func_slow.sdc, cfr_func_fast.sdc      functional constraints, stand-alone, one file for each corner
+cfr_shift_slow.sdc, cfr_shift_fast.sdc    scan-shift constraints, stand-alone, one file for each corner
+========================================  ================================================================
 
-Each timing view is written in a session that has only its own corner
+cfr.spef is the flow's extraction with the kit's OpenRCX rules, capacitance
+as extracted. Sign-off extracts the layout again for each corner and scales
+the capacitance by 1.12 at the slow corner and 0.88 at the fast one. The
+models and the stand-alone constraints are timed on cfr.spef.
+
+Each timing model is written in a session that has only its own corner
 loaded, so that the fast model carries the fast clock-to-output delays
-(m_axis_tvalid rises 0.97 ns after the clock in the fast model against 2.16 ns
-in the slow one, at the smallest load). The ports are taken as ideally driven
-in the models, because the chip times its own drivers. The models leave out
-the crossings' bounded paths, which the tool cannot write into a timing
-model, so those stay the block's own.
+(m_axis_tvalid rises 0.95 ns after the clock in the fast model against 2.12 ns
+in the slow one, at the smallest load). The models are written from the
+functional constraints without their driving cells, because the chip times its
+own drivers. A model has no arc for the crossings between clk_cfg and clk_core,
+and it counts the reset pins' bound from the clock pin, which makes that bound
+look better by about the clock insertion. These bounds stay the block's own,
+and runs/views_timing.rst lists their slack on the flat layout.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The signed-off constraints (constraints/cfr_func.sdc and cfr_shift.sdc) count
+the port budgets from the mean clock arrival at the port registers through
+the sign-off command's helper, which a chip's timing tool does not have.
+flow/views_sdc.tcl writes stand-alone copies. It reads the final DEF, the SPEF
+and one corner's libraries in OpenROAD, runs the signed-off SDC command by
+command with the trees taken as built, and writes each command back with its
+objects named. A port delay that the helper gave a reference register is
+moved to the clock's edge at the port by that register's clock arrival at the
+corner, the late arrival for -max and the early one for -min, as the timer
+applies a reference pin. The arrival differs between corners, so each mode
+has a file for each corner, and its first lines give the arrivals and the
+reference registers. Clocks, uncertainties, derates, case analysis, driving
+cells, loads and exceptions are copied with the comments that give their
+reasons, and set_propagated_clock is added at the end, because the budgets
+count through the block's own trees.
+
+The delays fit the flat netlist and the timing models alike, because the
+models carry the clock insertion in their arcs. ``make check-views`` reads
+each file in OpenSTA with nothing of the helper defined and compares the setup
+and hold slack of every port on the flat layout with the signed-off SDC's,
+which must agree within 2 ps.
 
 Placement and pins
 ------------------

@@ -3,10 +3,16 @@ foreach lib $::env(CFR_VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CFR_DB)
-read_sdc $::env(CFR_SDC)
 
-# the chip's own drivers are timed at the chip, so the ports are taken as ideally driven
-set_drive 0 [all_inputs]
+# the stand-alone constraints of this corner, less the driving cells, because the chip times its own
+# drivers and a driving cell on a clock port would be counted into every arc of the model
+set constraints [open $::env(CFR_VIEW_SDC)]
+foreach line [split [read $constraints] \n] {
+  if {![string match set_driving_cell* $line]} {
+    uplevel #0 $line
+  }
+}
+close $constraints
 
 read_spef $::env(CFR_SPEF)
 set_propagated_clock [all_clocks]
