@@ -113,14 +113,15 @@ def cpg_taps(stage, cpg, kernel):
 
 
 class HostOp:
-    __slots__ = ("kind", "start", "address", "data", "length")
+    __slots__ = ("kind", "start", "address", "data", "length", "compared")
 
-    def __init__(self, kind, start, address=0, data=0, length=0):
+    def __init__(self, kind, start, address=0, data=0, length=0, compared=True):
         self.kind = kind
         self.start = start
         self.address = address
         self.data = data
         self.length = length
+        self.compared = compared
 
 
 def landings(ops, profile):
@@ -200,8 +201,8 @@ class Case:
     def at(self, cycle):
         self.cursor = cycle
 
-    def write(self, address, data):
-        self.ops.append(HostOp(OP_WRITE, self.cursor, address, data))
+    def write(self, address, data, compared=True):
+        self.ops.append(HostOp(OP_WRITE, self.cursor, address, data, compared=compared))
 
     def read(self, address):
         self.ops.append(HostOp(OP_READ, self.cursor, address))
@@ -262,7 +263,7 @@ class Case:
         differs = bytearray(cycles)
         for profile, (simulation, by_op) in runs.items():
             for number, result in by_op.items():
-                if result != results[number]:
+                if result != results[number] and self.ops[number].compared:
                     op = self.ops[number]
                     raise ValueError("%s: access %d to 0x%04x depends on its landing cycle (%s)"
                                      % (self.name, number, op.address, profile))
@@ -306,7 +307,10 @@ class Case:
                         rdata = 0
                 else:
                     data = op.length
-                word = (op.start << 104 | op.kind << 100 | int(error) << 96 | op.address << 80
+                if not op.compared:
+                    error, rdata = 0, 0
+                flags = int(error) | int(not op.compared) << 1
+                word = (op.start << 104 | op.kind << 100 | flags << 96 | op.address << 80
                         | (data & 0xFFFFFFFF) << 48 | (rdata & 0xFFFFFFFF) << 16)
                 handle.write("%032x\n" % word)
         with open(os.path.join(folder, "meta.hex"), "w") as handle:
@@ -431,8 +435,9 @@ def case_peak_dense():
 
 def case_guard():
     case = Case("guard", seed=4)
-    case.load_kernels(0, kernels=(KERNEL_GSM,))
-    case.load_scale(0)
+    for stage in (0, 1):
+        case.load_kernels(stage, kernels=(KERNEL_GSM,), per_cpg=stage == 0)
+        case.load_scale(stage)
     case.settings(0, guard=8)
     case.write(ADDR_BUDGET_L, 0)
     case.write(ADDR_CTRL, 0x2)
@@ -473,11 +478,35 @@ def case_guard():
         case.spike(cluster + offset, amplitude)
         wanted[stage_one_sample(cluster + offset)] = taken
 
-    case.extend(cluster + 300 + LATENCY + 300)
+    # stage two alone, with stage one's threshold out of reach: pairs of peaks at distances
+    # around G, each pair far enough from the one before that its first peak is taken
+    wanted_two = {}
+    spikes = []
+    case.at(third + 1500)
+    case.write(ADDR_S1_THRESHOLD, 0xFFFFF)
+    strobe = third + 2000
+    for guard, distances in ((6, range(2, 8)), (37, (36, 37)), (255, (254, 255))):
+        case.settings(1, guard=guard)
+        case.strobe(strobe)
+        anchor = strobe + 100
+        for distance in distances:
+            spikes += [(anchor, 0.7), (anchor + distance, 0.75)]
+            wanted_two[stage_two_sample(anchor)] = True
+            wanted_two[stage_two_sample(anchor + distance)] = distance >= guard
+            anchor += max(130, distance + guard + 20)
+        case.at(anchor)
+        strobe = anchor + 400
+    case.noise(start + 5200, anchor + 400, rms=0.06)
+    for cycle, amplitude in spikes:
+        case.spike(cycle, amplitude)
+
+    case.extend(anchor + 400 + LATENCY + 300)
     simulation = case.simulate()
-    made = allocated(simulation, 0)
-    for sample, taken in sorted(wanted.items()):
-        expect((sample in made) == taken, case, "sample %d allocated %s" % (sample, sample in made))
+    for stage, wanted_stage in ((0, wanted), (1, wanted_two)):
+        made = allocated(simulation, stage)
+        for sample, taken in sorted(wanted_stage.items()):
+            expect((sample in made) == taken, case, "stage %d sample %d allocated %s"
+                   % (stage + 1, sample, sample in made))
     return case
 
 
@@ -538,10 +567,40 @@ def case_modes():
     peak_i = active_again + 2 - STAGE1_DELAY
     spikes += [(peak_h, large), (peak_i, large), (active_again + 90, large)]
 
-    case.noise(start - 300, active_again + 600, rms=0.06)
+    # A broadcast kernel write is followed by the strobe that ends bypass at each distance from
+    # 1 to 14 cycles, one past the earliest and the latest landing, so that one write lands in
+    # the strobe cycle itself. Every CPG then takes a peak. The attempts are 2000 cycles apart,
+    # a whole number of clk_cfg periods, so the write lands at the same distance in each. It
+    # rewrites the tap's present value, so the output does not depend on whether it is refused,
+    # and its answer is not compared.
+    tap = 200
+    expect(all(tap not in cpg_taps(0, cpg, KERNEL_GSM) for cpg in range(CPGS_PER_STAGE)), case,
+           "tap %d differs between CPGs" % tap)
+    case.at(active_again + 100)
+    case.write(ADDR_CTRL, 0x3)
+    case.strobe(active_again + 700)
+    attempt = active_again + 1000
+    swept = []
+    for distance in range(1, 15):
+        case.at(attempt)
+        case.write(ADDR_CTRL, 0x2)
+        case.at(attempt + 100)
+        case.write(kernel_address(0, BROADCAST_CPG, KERNEL_GSM, tap),
+                   pack_tap(*BASE_KERNELS[KERNEL_GSM][tap]), compared=False)
+        strobe = attempt + 100 + distance
+        case.strobe(strobe)
+        peaks = [strobe + 20 + 4 * number for number in range(CPGS_PER_STAGE)]
+        spikes += [(cycle, large) for cycle in peaks]
+        swept.append(peaks)
+        case.at(attempt + 800)
+        case.write(ADDR_CTRL, 0x3)
+        case.strobe(attempt + 1200)
+        attempt += 2000
+
+    case.noise(start - 300, attempt, rms=0.06)
     for cycle, amplitude in spikes:
         case.spike(cycle, amplitude)
-    case.extend(active_again + 600 + LATENCY + 20)
+    case.extend(attempt + LATENCY + 20)
     simulation = case.simulate()
 
     first = allocated(simulation, 0)
@@ -555,6 +614,9 @@ def case_modes():
            "pulses before bypass missing")
     expect(stage_one_sample(peak_h) not in first, case, "stage one allocated during its refill")
     expect(stage_one_sample(peak_i) in first, case, "stage one missed the first peak after bypass")
+    for peaks in swept:
+        used = sorted(first.get(stage_one_sample(cycle), -1) for cycle in peaks)
+        expect(used == list(range(CPGS_PER_STAGE)), case, "peaks after bypass took CPGs %s" % used)
     return case
 
 
@@ -582,12 +644,14 @@ def case_cfg_port():
 
     # scale tables
     # every entry gets its own nonzero value and is read back only after all are written, so that
-    # an entry which also takes the data of other addresses shows in its read
+    # an entry which also takes the data of other addresses shows in its read. The second pass
+    # writes the complement, so every bit of every entry is read once at 0 and once at 1.
     scale_addresses = range(ADDR_S1_SCALE, ADDR_S2_SCALE + SCALE_ENTRIES)
-    for address in scale_addresses:
-        case.write(address, 0xFFFFF000 | (address * 37 & 0xFFF))
-    for address in scale_addresses:
-        case.read(address)
+    for pattern in (0, 0xFFF):
+        for address in scale_addresses:
+            case.write(address, 0xFFFFF000 | (address * 37 & 0xFFF) ^ pattern)
+        for address in scale_addresses:
+            case.read(address)
 
     # kernels of every CPG, then a broadcast seen by each
     for stage in (0, 1):
@@ -1177,7 +1241,8 @@ expect.hex     32           ``m_axis_tvalid``
 expect.hex     31:0         ``m_axis_tdata``
 host.hex       127:104      start cycle
 host.hex       103:100      operation (1 write, 2 read, 3 core reset, 4 cfg reset)
-host.hex       99:96        expected ``cfg_err``
+host.hex       97           1 when the answer is not compared
+host.hex       96           expected ``cfg_err``
 host.hex       95:80        ``cfg_addr``
 host.hex       79:48        ``cfg_wdata``, or the reset length in ns
 host.hex       47:16        expected ``cfg_rdata`` of a read
@@ -1224,6 +1289,15 @@ register access taking 7 to 12 clk_cfg cycles and a kernel access 8 to 13). It
 stops when a read result depends on the landing cycle, and marks an output
 cycle as not compared only where a core reset makes it depend on the landing
 cycle. Writes are placed so that each one takes effect at a known strobe.
+
+The one exception is the modes case, which ends bypass with a strobe at each
+distance from 1 to 14 cycles after a kernel write starts, so that one write
+lands in the strobe cycle itself. Whether each of these writes is refused
+depends on its landing cycle, so its answer is not compared, but it rewrites a
+tap with its present value and the output is the same either way. The attempts
+lie 2000 cycles apart, which is a whole number of clk_cfg periods at the
+default clock periods, so every write lands at the same distance from its
+start.
 """
 
 

@@ -180,3 +180,15 @@ def test_refill_after_inactive():
     allocator.clock(False, False, False, 0, 0, 0)
     made = [allocator.clock(True, False, True, 300000, 200000, 0) for _ in range(6)]
     assert made == [None, None, None, None, 0, 1]
+
+
+def test_kernel_write_in_the_strobe_cycle_that_ends_bypass():
+    strobe = 30
+    for offset, refused in ((-1, False), (0, False), (1, True)):
+        accesses = [(2, True, ADDR_CTRL, 0x2), (strobe + offset, True, ADDR_KERNEL | 5, pack_tap(7, 9))]
+        stim = [0] * 60
+        stim[strobe] = 1 << 33
+        simulation = Simulation(stim, accesses).run()
+        assert simulation.results[1] == (refused, 0)
+        written = simulation.block.stages[0].cpg[0].kernel[5][0]
+        assert written == (None if refused else (7, 9))

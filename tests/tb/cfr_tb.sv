@@ -116,6 +116,8 @@ module cfr_tb;
   int errors;
   int mismatches;
   int host_done;
+  int unchecked_accepted;
+  int unchecked_refused;
   bit traffic;
   bit strobe_request;
   logic [23:0] kernel_shadow [int];
@@ -268,6 +270,7 @@ module cfr_tb;
       logic [127:0] op;
       int start;
       int kind;
+      logic compared;
       logic expected_err;
       logic [15:0] address;
       logic [31:0] data;
@@ -278,6 +281,7 @@ module cfr_tb;
       op = host_ops[index];
       start = int'(op[127:104]);
       kind = int'(op[103:100]);
+      compared = !op[97];
       expected_err = op[96];
       address = op[95:80];
       data = op[79:48];
@@ -289,10 +293,16 @@ module cfr_tb;
       case (kind)
         1, 2: begin
           host.access(kind == 1, address, data, error, read_data);
-          if (error !== expected_err)
+          if (!compared) begin
+            if (error === 1'b0)
+              unchecked_accepted++;
+            else
+              unchecked_refused++;
+          end else if (error !== expected_err) begin
             report($sformatf("host operation %0d, %s of 0x%04h: expected cfg_err %0b, got %b",
                              index, kind == 1 ? "write" : "read", address, expected_err, error));
-          if (kind == 2 && read_data !== expected_rdata)
+          end
+          if (compared && kind == 2 && read_data !== expected_rdata)
             report($sformatf("host operation %0d, read of 0x%04h: expected 0x%08h, got 0x%08h",
                              index, address, expected_rdata, read_data));
           if (kind == 1 && address[15] && error === 1'b0)
@@ -609,6 +619,8 @@ module cfr_tb;
     errors = 0;
     mismatches = 0;
     host_done = 0;
+    unchecked_accepted = 0;
+    unchecked_refused = 0;
     traffic = 0;
     strobe_request = 0;
     cpgs = 2;
@@ -667,6 +679,9 @@ module cfr_tb;
     join_any
     if (host_done != 1)
       report("host operations were not finished at the end of the stimulus");
+    if (unchecked_accepted + unchecked_refused > 0)
+      $display("cfr_tb: %0d accesses not compared, %0d accepted and %0d refused",
+               unchecked_accepted + unchecked_refused, unchecked_accepted, unchecked_refused);
 
     if (test_name == "resets") begin
       reset_sweep();
