@@ -174,9 +174,10 @@ equiv: synth
 # the whole sign-off on a clean rebuild, then the project's own checks on the final netlist
 signoff: gds
 	signoff run signoff/cfr.toml --out build/signoff/cfr
-	$(MAKE) check-latency check-grid-current
+	$(MAKE) check-latency check-grid-current check-floorplan check-floorplan-bad clock-report
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/gds/cfr.v
 	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/gds/cfr.v
+	$(MAKE) equiv NETLIST=$(BUILD)/gds/cfr.v
 
 # layout checks of the sign-off command on the routed block, as CI runs them
 layout-checks: gds
