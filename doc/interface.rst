@@ -11,9 +11,9 @@ Ports
 =============  ===  ====  ========  ==========================  ==========================================
 port           dir  bits  clock     edge                        function
 =============  ===  ====  ========  ==========================  ==========================================
-clk_core       in   1     N         core clock, 153.6 MHz
+clk_core       in   1     --        N                           core clock, 153.6 MHz
 rst_core_n     in   1     async     N                           core reset, active low
-clk_cfg        in   1     N         control-port clock, 50 MHz
+clk_cfg        in   1     --        N                           control-port clock, 50 MHz
 rst_cfg_n      in   1     async     N                           control-port reset, active low
 s_axis_tvalid  in   1     clk_core  W                           input sample valid
 s_axis_tdata   in   32    clk_core  W                           input sample, I in 15:0, Q in 31:16, Q1.15

@@ -15,6 +15,43 @@ foreach line [split [read $constraints] \n] {
 close $constraints
 
 read_spef $::env(CFR_SPEF)
+
+# early timing reads the wire from each clock port to its root buffers without resistance, because the model's
+# clock pin is one lumped load that already slows the chip's driver by that wire. Counted again, its delay would put
+# the clock late at the port registers (12 ps over the 0.8 mm run to the clk_core root).
+set entry [file tempfile entry_spef]
+puts $entry [join [list {*SPEF "ieee 1481-1999"} "*DESIGN \"[current_design]\"" {*DATE ""} {*VENDOR ""} {*PROGRAM ""} \
+  {*VERSION ""} {*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"} {*DIVIDER /} {*DELIMITER :} {*BUS_DELIMITER []} \
+  {*T_UNIT 1 NS} {*C_UNIT 1 PF} {*R_UNIT 1 OHM} {*L_UNIT 1 HENRY} {}] \n]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set name [get_full_name $port]
+    with_output_to_variable report { report_net -digits 8 $name }
+    if {![regexp {Wire capacitance: ([0-9.]+)} $report -> wire]} {
+      error "no extracted wire on the clock port $name"
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set instance [regsub -all {[^A-Za-z0-9_]} [get_full_name [get_cells -of_objects $pin]] {\\&}]
+      lappend loads $instance:[get_property $pin lib_pin_name]
+    }
+
+    puts $entry "*D_NET $name $wire\n*CONN\n*P $name I"
+    foreach load $loads {
+      puts $entry "*I $load I"
+    }
+    puts $entry "*CAP\n1 $name $wire\n*RES"
+    set resistor 0
+    foreach load $loads {
+      puts $entry "[incr resistor] $name $load 0"
+    }
+    puts $entry "*END\n"
+  }
+}
+close $entry
+read_spef -min $entry_spef
+file delete $entry_spef
+
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cfr_$::env(CFR_VIEW_CORNER) $::env(CFR_VIEW_DIR)/cfr_$::env(CFR_VIEW_CORNER).lib
