@@ -37,9 +37,12 @@ loaded, so that the fast model carries the fast clock-to-output delays
 (m_axis_tvalid rises 0.95 ns after the clock in the fast model against 2.12 ns
 in the slow one, at the smallest load). The models are written from the
 functional constraints without their driving cells, because the chip times its
-own drivers. A model has no arc for the crossings between clk_cfg and clk_core,
-and it counts the reset pins' bound from the clock pin, which makes that bound
-look better by about the clock insertion. These bounds stay the block's own,
+own drivers. For early timing they take the wire from each clock pin to its
+root buffers (0.8 mm at clk_core) without resistance, because the pin's lumped
+capacitance already slows the chip's driver by that wire. A model has no arc
+for the crossings between clk_cfg and clk_core, and it counts the reset pins'
+bound from the clock pin, which makes that bound look better by about the
+clock insertion. These bounds stay the block's own,
 and runs/views_timing.rst lists their slack on the flat layout.
 
 Stand-alone constraints
@@ -70,38 +73,124 @@ which must agree within 2 ps.
 Placement and pins
 ------------------
 
-The outline is fixed at RTL freeze (see the specification's Floorplan and
-clocking). The stream input pins are at mid-height on the west edge, in bit
-order from south to north, so the combiner's outputs meet them by abutment.
-The stream output pins are at mid-height on the east edge. The control port,
-window strobe, clocks and resets are on the north edge, with the control port
-in the centre. The test pins are on the south edge. TopMetal2 is free over the
-whole macro for chip routing, and the macro's TopMetal1 straps are its supply
-pins.
+The die is 2,840.64 x 1,375.92 um (3.908 mm2) with the core 20.16 um inside
+it at the west and east and 22.68 um at the south and north. The outline is
+fixed at RTL freeze (the specification's Floorplan and clocking). Every signal
+pin is a 0.2 x 0.72 um shape on the die edge, and the positions below are
+read from the final DEF, in um from the die's south-west corner along the
+edge.
+
+================  =====  =====  ======  =================  ==================
+pins              count  edge   layer   range (um)         order
+================  =====  =====  ======  =================  ==================
+s_axis_tdata      32     west   Metal3  y 647.64-725.76    bit 0 at the south
+s_axis_tvalid     1      west   Metal3  y 728.28
+m_axis_tdata      32     east   Metal3  y 647.64-725.76    bit 0 at the south
+m_axis_tvalid     1      east   Metal3  y 728.28
+cfg_addr          16     north  Metal2  x 1378.08-1392.48
+cfg_wdata         32     north  Metal2  x 1393.44-1423.20
+cfg_we, cfg_req   2      north  Metal2  x 1424.16-1425.12
+rst_cfg_n         1      north  Metal2  x 1426.08
+clk_cfg           1      north  Metal2  x 1427.04
+clk_core          1      north  Metal2  x 1428.00
+rst_core_n        1      north  Metal2  x 1428.96
+win_strobe        1      north  Metal2  x 1429.92
+cfg_ack, cfg_err  2      north  Metal2  x 1430.88-1431.84
+cfg_rdata         32     north  Metal2  x 1432.80-1462.56
+scan_in           16     south  Metal2  x 1404.48-1418.88
+test_mode         1      south  Metal2  x 1419.84
+scan_en           1      south  Metal2  x 1420.80
+scan_out          16     south  Metal2  x 1421.76-1436.16
+================  =====  =====  ======  =================  ==================
+
+The stream pins sit at mid-height on the west and east edges at the same
+heights, so the carrier combiner abuts the west edge with its outputs at
+y 647.64 to 728.28 um and its own pins on Metal3, and the predistortion
+block's inputs face the east pins across the channel. The stream ports carry
+no buffer inside the macro beyond the port register, and the port budgets of
+the interface description hold at the pins.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole die, apart from the
+pin shapes. TopMetal2 is free over the whole macro for the chip's routing and
+supply straps.
 
 Supplies
 --------
 
 The macro has one supply, VDD, and one ground, VSS, both on vertical
-TopMetal1 straps across the full height of the core. The chip's grid connects
-to them from TopMetal2. The static drop inside the macro is listed in the
-table of measured results in the README. The chip's own grid drop adds to it,
-and the requirement of 3% per rail is shared between the two levels.
+TopMetal1 straps of 4 um across the core, 28 for each net. VDD and VSS
+alternate every 50.4 um, so each net has a strap every 100.8 um. The straps
+are the macro's supply pins and carry the SRAMs' supply too.
+
+The requirement allows a static drop of 3% per rail. The macro takes 1% of it
+(12 mV), and the chip's grid and package have the other 2%. The macro's share
+assumes that the chip crosses it with horizontal TopMetal2 straps of each net,
+no more than 200 um apart and at least 10 um wide, each joined by TopVia2 to
+every TopMetal1 strap of its net that it crosses. The specification's Power
+grid derives the straps from that feed. The static drop that sign-off
+reports, 0.23% on VDD and 0.28% on VSS (3.38 mV at most) on the release layout
+(runs/signoff_release.rst), feeds each rail along the whole length of its
+TopMetal1 straps, and the specification bounds the strap drop between chip
+feeds at a further 0.08 mV.
+
+Power
+-----
+
+The macro draws 70.8 mW at the typical corner (1.2 V, 25 C) on the
+sustained workload, the testbench's workload run at one sample a clock with
+peaks in both stages (runs/signoff_release.rst). The figure counts internal,
+switching and leakage power of the cells and the SRAMs' Liberty power, with
+the activity of the gate-level run and the extracted parasitics. It leaves out
+glitches, the clock's activity in scan shift, and the fast corner, where
+leakage is higher. The grid is sized for twice the figure.
+
+Metal fill and density
+----------------------
+
+The macro carries no metal fill and no Activ or poly fill. The block's
+sign-off ran the kit's DRC deck with its extra rules, which found no marker,
+but it did not check the density rules. The chip must fill the macro's area,
+over it on TopMetal2 and inside it where the abstract leaves room, and must
+check the kit's density rules on the whole chip.
 
 Clocks and resets
 -----------------
 
 clk_core (153.6 MHz) and clk_cfg (50 MHz) are independent and may come from
-unrelated sources. Each has its own tree inside the macro, rooted at its
-north pin. The insertion delay at each corner is in the timing models, and
-the chip's tree must balance the macro's port registers against the
-combiner's and the predistortion block's registers with it. Port budgets are
-counted from the mean clock arrival at the port registers.
+unrelated sources. Each has its own tree inside the macro from its pin at the
+north edge. The SRAM clock pins take an early branch of the clk_core tree, so
+that their read data reaches the capture flops in time. The figures below are
+latencies from the clock pin to the rising edge at each sink on the release
+layout, with its extracted parasitics, from ``make clock-report``
+(flow/report_clock.tcl), one session a corner. The port registers are the
+input capture and output launch registers of the data ports.
+
+=========  ========  ===================  =====  =========================  ========
+corner     clock     sinks                count  insertion, min-max (ns)    skew (ns)
+=========  ========  ===================  =====  =========================  ========
+slow       clk_core  port registers          67  1.346 - 1.491              0.145   
+slow       clk_core  SRAM clock pins         14  0.640 - 1.309              0.669   
+slow       clk_core  all sinks            10673  0.640 - 1.597              0.957   
+slow       clk_cfg   port registers          84  0.284 - 0.292              0.007   
+fast       clk_core  port registers          67  0.598 - 0.654              0.055   
+fast       clk_core  SRAM clock pins         14  0.290 - 0.620              0.330   
+fast       clk_core  all sinks            10673  0.290 - 0.742              0.452   
+fast       clk_cfg   port registers          84  0.122 - 0.126              0.004   
+=========  ========  ===================  =====  =========================  ========
+
+The spread over all clk_core sinks comes from the SRAM branch, which is built
+early on purpose. The chip's tree must balance the macro's port registers against the
+combiner's and the predistortion block's registers with the port-register
+insertion above. The signed-off port budgets count from the mean clock
+arrival at the port registers, and the stand-alone constraints carry that
+arrival as a number for each corner.
 
 rst_core_n and rst_cfg_n are asynchronous, active low, and must each be held
 low for at least 160 ns with both clocks running. clk_core must run during a
 core reset, because the reset is taken into the core by a synchronizer that
-first stops every SRAM access.
+first stops every SRAM access. The reset pins are bounded at 6.5 ns from pin
+to register, against the clock tree as built, and not timed against a clock
+edge.
 
 Latency
 -------
@@ -116,5 +205,35 @@ Test
 
 test_mode and scan_en are 0 in operation. In scan shift, both clocks run at
 25 MHz, test_mode and scan_en are 1, and sixteen chains run from scan_in[i] to
-scan_out[i]: chains 0 to 14 on clk_core and chain 15 on clk_cfg. The SRAMs are
-outside the chains and are tested through the control port in bypass.
+scan_out[i]. Chains 0 to 14 hold 710 to 712 clk_core flops each and chain 15
+the 90 clk_cfg flops, 10,749 in all, so a load takes 712 shift cycles. Every
+flop is a scan flop, and the clock gates take their test enable from scan_en.
+The shift constraints are cfr_shift_slow.sdc and cfr_shift_fast.sdc.
+
+The SRAMs are outside the chains. Their BIST ports are tied off (the BIST
+enables, clocks, addresses and data at 0), and A_DLY and B_DLY are tied to 1
+as the kit's datasheet asks. The SRAMs are tested through the control port:
+in bypass every kernel word can be written and read back (the interface
+description, Register map). The delay lines carry every sample in every mode, so a
+pattern sent through the macro in bypass comes out 296 cycles later and
+tests both delay-line SRAMs at the output.
+
+Timing models
+-------------
+
+The models are written for functional mode, from the stand-alone constraints
+without driving cells, each corner in a session of its own. They have arcs for
+the stream, strobe and control ports against their clocks, and no arc for the
+crossings between clk_cfg and clk_core. The reset pins' bound is counted from
+the clock pin, which makes it look better than on the flat layout by about the
+clock insertion. Those bounds stay the macro's own and are signed off on the
+flat layout (runs/views_timing.rst lists their slack). The arcs carry the
+macro's clock insertion, and the setup and hold checks carry its derates (0.95
+early, 1.05 late). The clock-to-output arcs are written without derates and
+take the chip's, and clock uncertainty and source latency are left to the
+chip's constraints. Against the flat layout under the same port constraints,
+no synchronous port reads more than 1 ps better in a model, and some read up
+to 18 ps worse. The SPEF is the flow's nominal extraction, while sign-off
+scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+The macro has no typical-corner model, and the SRAMs' fast views are
+characterized at -55 C, against -40 C for the cells.

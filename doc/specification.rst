@@ -469,14 +469,24 @@ rail resistance, Metal1 0.44 um at 0.135 ohm/sq               0.307 ohm/um
 strap current per um, one strap pitch of 100.8 um             3.2 uA/um
 strap resistance, TopMetal1 4 um at 0.021 ohm/sq              5.3 mohm/um
 rail drop between straps, i r P^2 / 8, P = 100.8 um           0.05 mV
+via stack, 4 x 20 ohm / 2 cuts + 4 ohm / 2 cuts               42 ohm
+drop over a via stack at 12 uA                                0.50 mV
 strap drop between chip feeds, i r F^2 / 8, F = 200 um        0.08 mV
-block drop, against a share of 12 mV                          0.13 mV
+block drop at the mean density, against a share of 12 mV      0.63 mV
 rail current into a strap, against 0.44 mA (Metal1 1 mA/um)   12 uA
 via stack current, against 0.8 mA (2 cuts of 0.4 mA)          12 uA
 strap current at a feed, against 60 mA (TopMetal1 15 mA/um)   0.32 mA
 ============================================================  =================
 
-Current and drop allow a far sparser grid. The strap pitch is set by the
+The via stacks take most of the drop, because a cut of Via1 to Via4 has about
+20 ohm. The current is far from even over the core: the sign-off drop on the
+release layout is 2.73 mV on VDD and 3.38 mV on VSS (0.23% and 0.28%), at
+cells where the local density is about five times the mean, and the grid
+current check finds at most 76 uA in a via stack, 10% of its limit
+(runs/signoff_release.rst). That leaves the block's drop at less than a
+third of its share.
+
+Current and drop allow a sparser grid. The strap pitch is set by the
 floorplan instead: every row piece and every SRAM must lie under a strap of
 each net. A standing kernel SRAM is 118.78 um wide, which holds one strap of
 each net at a pitch of 100.8 um, and rows that stay narrower than the pitch
@@ -486,7 +496,7 @@ width, this grid gives most of the Metal2 and Metal4 tracks
 that the via stacks took back to the router. The drop that the sign-off
 command reports feeds each rail along the whole length of every TopMetal1
 strap, so it leaves out the strap drop between chip feeds, which the table
-above bounds.
+above bounds at 0.08 mV.
 
 RTL freeze
 ----------

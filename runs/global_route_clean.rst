@@ -46,19 +46,19 @@ Fix
 Runs
 ----
 
-==================  ================================================  ========  ======  =====  ===
-run                 change                                            overflow  setup   hold   DRC
-==================  ================================================  ========  ======  =====  ===
-route_second        as committed before, global route                 5,441     +0.210  +0.057
-route_turned        fifth kernel SRAMs turned                         97        +0.380  +0.095
-route_adjusted      and measured adjustments, whole die; grid         11        +0.482  +0.085
-route_rows          and adjustments over the rows only                0         +0.310  +0.096
-route_third         and the RTL without unread register bits          0         +0.499  +0.077
-route_third         detailed route                                    0         +0.528  +0.054  0
-route_fourth        SRAM clock buffers kept under the fanout limit    0         +0.532  +0.043  0
-route_fifth         hold repaired with a margin of 0.13 ns            0         +0.483  +0.075  0
-route_second        detailed route, for comparison                    5,441     +0.358  +0.062  0
-==================  ================================================  ========  ======  =====  ===
+==============  ==============================================  ========  ======  ======  ===
+run             change                                          overflow  setup   hold    DRC
+==============  ==============================================  ========  ======  ======  ===
+route_second    as committed before, global route               5,441     +0.210  +0.057
+route_turned    fifth kernel SRAMs turned                       97        +0.380  +0.095
+route_adjusted  and measured adjustments, whole die; grid       11        +0.482  +0.085
+route_rows      and adjustments over the rows only              0         +0.310  +0.096
+route_third     and the RTL without unread register bits        0         +0.499  +0.077
+route_third     detailed route                                  0         +0.528  +0.054  0
+route_fourth    SRAM clock buffers kept under the fanout limit  0         +0.532  +0.043  0
+route_fifth     hold repaired with a margin of 0.13 ns          0         +0.483  +0.075  0
+route_second    detailed route, for comparison                  5,441     +0.358  +0.062  0
+==============  ==============================================  ========  ======  ======  ===
 
 Setup and hold are the flow's worst slacks in ns (setup at the slow corner, hold over both
 corners, estimated wires at the global route and extracted wires after the detailed route). The

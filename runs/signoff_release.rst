@@ -1,0 +1,79 @@
+signoff_release
+===============
+
+The layout of route_fifth (runs/global_route_clean.rst) went through the whole sign-off command
+twice. signoff_record ran in the working tree on the layout that ``make gds`` built at commit
+af8260e, with ``--record``, which wrote runs/signoff.csv. The run of ``make signoff`` on a clean
+checkout of the release commit follows it in this record.
+
+signoff_record
+--------------
+
+``signoff run signoff/cfr.toml --record -j 12``, 38 minutes, of which the DRC deck with the kit's
+extra rules took 38 minutes of its own time alongside the other checks. Every check passed::
+
+   PASS  lock          2 of 2     PASS  slack        42 of 42
+   PASS  design       14 of 14    PASS  corners      12 of 12
+   PASS  bench        14 of 14    PASS  exceptions    3 of 3
+   PASS  size          2 of 2     PASS  constrained  19 of 19
+   PASS  placement     3 of 3     PASS  clocks       16 of 16
+   PASS  coverage      3 of 3     PASS  sdc          23 of 23
+   PASS  structure     6 of 6     PASS  gatesim      20 of 20
+   PASS  grid          7 of 7     PASS  mutants       2 of 2
+   PASS  antenna       1 of 1     PASS  power         4 of 4
+   PASS  crossings     9 of 9     PASS  routing       6 of 6
+   PASS  macros       11 of 11    PASS  ir            2 of 2
+   PASS  equiv         6 of 6     PASS  lvs          11 of 11
+   PASS  parasitics    3 of 3     PASS  rtl           7 of 7
+   PASS  electrical   19 of 19    PASS  drc           3 of 3
+   PASS  goals         5 of 5     PASS  faults        1 of 1
+   SIGNOFF PASS cfr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+record was not applicable because the run wrote the figures. The worst slack of each mode and
+corner, from the run's timing reports:
+
+=====  ===============  =========  =========
+mode   corner           setup      hold
+=====  ===============  =========  =========
+func   slow 1.08 V      +0.457 ns  +0.173 ns
+func   typical 1.2 V    +2.092 ns  +0.132 ns
+func   fast 1.32 V      +2.537 ns  +0.078 ns
+shift  slow 1.08 V      +5.409 ns  +0.173 ns
+shift  typical 1.2 V    +5.826 ns  +0.121 ns
+shift  fast 1.32 V      +6.073 ns  +0.064 ns
+=====  ===============  =========  =========
+
+The worst setup path runs from the pulse register of stage two's fifth CPG into the pulse sum
+(u_stage2.g_cpg[4].u_cpg.pulse_i[1] to u_stage2.u_pulse_sum.first_i[1][17]), and the worst
+hold path from rst_cfg_n to the second stage of the cfg reset synchronizer in scan shift, where
+the tester drives the reset pin::
+
+   Startpoint: rst_cfg_n (input port clocked by clk_cfg)
+   Endpoint: u_cfg_reset.sync_second_q$_DFF_PN0_
+   0.0635   slack (MET)
+
+=================  ==========================================
+figure             value
+=================  ==========================================
+die and core       3.9085 mm2 and 3.726 mm2
+cell area          1,579,600 um2
+synthesized cells  93,422 (91,654 without buffers and ties)
+registers          10,749
+wire length        4.64 m
+power              70.8 mW on the workload, typical corner
+IR drop            0.23% VDD (2.73 mV), 0.28% VSS (3.38 mV)
+DRC                0 markers, 862 rules
+=================  ==========================================
+
+The notes that the run printed say what it left out: density rules were not checked; the SRAMs
+are black boxes in DRC and LVS; the rtl check rests 1,924 of 35,263 compare points on 20,000
+random cycles; equiv and rtl hold scan_en and test_mode at 0 and do not compare the scan outputs;
+power leaves out glitches, since the activity comes from a run without cell delays; the IR drop
+feeds each rail over its 28 TopMetal1 pin shapes with ideal supplies.
+
+The grid current check on this run passed, with the Metal1 rails at up to 40% of their limit and
+the via stacks at up to 10%::
+
+   VSS  Metal1     worst 0.0648 mA of 0.1600 mA (40%) at (1341.11, 634.83), 60774 at the minimum width or one cut
+   VSS  Via1       worst 0.0760 mA of 0.8000 mA (10%) at (2755.16, 567.00)
+   GRID CURRENT PASS
