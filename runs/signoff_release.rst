@@ -77,3 +77,50 @@ the via stacks at up to 10%::
    VSS  Metal1     worst 0.0648 mA of 0.1600 mA (40%) at (1341.11, 634.83), 60774 at the minimum width or one cut
    VSS  Via1       worst 0.0760 mA of 0.8000 mA (10%) at (2755.16, 567.00)
    GRID CURRENT PASS
+
+Release run
+-----------
+
+The release commit is 78bd031. It was cloned into an empty folder under /var/cache with build/
+linked to another empty folder there, and these commands ran one after another on it, each on
+the machine's 15 cores beside CI's own run of the same commit for the first 16 minutes:
+
+====================  ===========  ====  ==============================================
+command               time         exit  result
+====================  ===========  ====  ==============================================
+make signoff          55 min 26 s  0     SIGNOFF PASS, then every own check passed
+make views            4 min 22 s   0     GDS, LEF, two models, netlist, SPEF, four SDCs
+make check-views      1 min 18 s   0     check_views: PASS (0 problems)
+make check-views-bad  35 s         0     the bad abstract failed with 3 problems
+====================  ===========  ====  ==============================================
+
+``make signoff`` synthesized the RTL, ran the flow to GDS and ran the whole sign-off command::
+
+   SIGNOFF PASS cfr: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Every check that passed in signoff_record passed again with the same item counts, and record
+compared 18 figures with runs/signoff.csv and passed, so the layout and its figures are those of
+signoff_record: setup +0.457 ns, hold +0.063 ns, 93,422 synthesized cells, 70.8 mW. lock was not
+applicable, because the lock of the specification's limits lies outside the repository and a
+clean checkout does not have it; ``signoff lock`` in the working tree passes, and signoff_record
+compared it (2 of 2).
+
+The project's own checks then gave::
+
+   LATENCY PASS 296 cycles
+   GRID CURRENT PASS
+   FLOORPLAN PASS
+   FLOORPLAN FAIL   (check_floorplan_bad.def, as it must)
+   FLOORPLAN FAIL   (check_floorplan_bad5.def, as it must)
+   SCAN PASS 10749 flops on 16 chains, build/cfr/gds/cfr.v
+   RESET PASS build/cfr/gds/cfr.v
+   equiv: ports: EQUIVALENT, 2896 of 2896 points compared, 0 open
+   equiv: registers: EQUIVALENT, 35143 of 35143 points compared, 0 open
+   equiv: PASS build/cfr/gds/cfr.v
+
+and the clock report, whose figures equal those of signoff_record's layout (integration notes,
+Clocks and resets). The check-out stayed clean: the regenerated runs/views_timing.rst equalled the
+committed one.
+
+Not run on the release commit: the mutant draws with other seeds (tests/tb/README.rst), and a
+timing run with the chip's own grid or tree.
