@@ -105,6 +105,30 @@ applicable, because the lock of the specification's limits lies outside the repo
 clean checkout does not have it; ``signoff lock`` in the working tree passes, and signoff_record
 compared it (2 of 2).
 
+The worst path of each check, mode and corner in the release run's timing reports (register
+names without their cell suffix):
+
+=====  =======  =====  ==========  =======================================  =======================================
+mode   corner   check  slack (ns)  from                                     to
+=====  =======  =====  ==========  =======================================  =======================================
+func   slow     setup  +0.457      u_stage2.g_cpg[4].u_cpg.pulse_i[1]       u_stage2.u_pulse_sum.first_i[1][17]
+func   slow     hold   +0.173      u_stage1.g_cpg[4].u_cpg.memory_wdata[8]  u_stage1.g_cpg[4].u_cpg.u_kernel.u_sram
+func   typical  setup  +2.092      scan_in[1]                               u_stage1.g_cpg[0].u_cpg.tap[18]
+func   typical  hold   +0.132      u_stage1.g_cpg[4].u_cpg.memory_wdata[8]  u_stage1.g_cpg[4].u_cpg.u_kernel.u_sram
+func   fast     setup  +2.537      scan_in[1]                               u_stage1.g_cpg[0].u_cpg.tap[18]
+func   fast     hold   +0.078      u_stage1.g_cpg[4].u_cpg.memory_wdata[0]  u_stage1.g_cpg[4].u_cpg.u_kernel.u_sram
+shift  slow     setup  +5.409      u_regs.read_data_q[4]                    u_cfg_port.cfg_rdata_q[4]
+shift  slow     hold   +0.173      u_stage1.g_cpg[4].u_cpg.memory_wdata[8]  u_stage1.g_cpg[4].u_cpg.u_kernel.u_sram
+shift  typical  setup  +5.826      u_regs.read_data_q[4]                    u_cfg_port.cfg_rdata_q[4]
+shift  typical  hold   +0.121      rst_cfg_n                                u_cfg_reset.sync_second_q
+shift  fast     setup  +6.073      u_cfg_port.held_wdata_q[5]               u_regs.access_wdata_q[5]
+shift  fast     hold   +0.064      rst_cfg_n                                u_cfg_reset.sync_second_q
+=====  =======  =====  ==========  =======================================  =======================================
+
+In functional mode at the typical and fast corners the worst setup path starts at a scan input,
+whose port budget in that mode (3 ns) leaves the least time; the kernel SRAMs' data inputs set
+hold, and in scan shift the tester-driven rst_cfg_n does.
+
 The project's own checks then gave::
 
    LATENCY PASS 296 cycles
