@@ -126,6 +126,36 @@ Findings
        budget unit bench places writes at every distance from 0 to 20
        cycles before a strobe
 
+Changes after release
+---------------------
+
+Each change to the released design is listed with its reason and the tests
+that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Release
+     - Change
+     - Reason
+     - Covered by
+   * - 1.1
+     - Registers MISSED_S1 (0x0015) and MISSED_S2 (0x0016) give the peaks
+       that each stage left uncancelled in the last closed window, and the
+       ID register's version becomes 0x02 (specification, Uncancelled peak
+       counts). The sample path is unchanged. The change went into the
+       released layout as an engineering change order.
+     - The host could read the energies of each window but not how many
+       peaks a stage left uncancelled, which it needs to set thresholds and
+       guard distances and to watch the block in the field.
+     - model unit tests; top-level runs peak_dense (both counts against the
+       model at every strobe), modes (bypass and stage two disabled),
+       resets (a core reset in mid-window), cfg_port (refused writes, the
+       ID) and the strobe-cycle and saturation cases of tests/tb/README.rst;
+       allocator unit bench (the flag in every cycle); latency check at
+       2 to 5 CPGs
+
 Recomputed figures
 ------------------
 

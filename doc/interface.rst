@@ -92,7 +92,7 @@ by a core reset.
 =============  ===============  ======  ===========  ===================================================
 address        name             access  reset        fields
 =============  ===============  ======  ===========  ===================================================
-0x0000         ID               RO      0xCF52_01nn  31:16 0xCF52, 15:8 version 0x01, 7:0 CPGS_PER_STAGE
+0x0000         ID               RO      0xCF52_02nn  31:16 0xCF52, 15:8 version 0x02, 7:0 CPGS_PER_STAGE
 0x0001         CTRL             shadow  0x0000_0003  0 BYPASS, 1 STAGE2_EN
 0x0002         STATUS           RO      0x0000_0003  see below
 0x0004         S1_THRESHOLD     shadow  0x000F_FFFF  19:0 threshold T of stage one
@@ -106,6 +106,8 @@ address        name             access  reset        fields
 0x0012         ENERGY_G         RO      0            31:0 GSM energy of the last closed window
 0x0013         ENERGY_L         RO      0            31:0 LTE energy of the last closed window
 0x0014         SPLIT            RO      0x0000_0800  12:0 split a in force
+0x0015         MISSED_S1        RO      0            15:0 peaks left uncancelled by stage one in the last closed window
+0x0016         MISSED_S2        RO      0            15:0 peaks left uncancelled by stage two in the last closed window
 0x0100-0x013F  S1_SCALE[0..63]  RW      0            11:0 scale table entry of stage one, bypass only
 0x0140-0x017F  S2_SCALE[0..63]  RW      0            11:0 scale table entry of stage two, bypass only
 0x8000-0x9FFF  KERNEL           RW      kept         kernel taps, bypass only, see below
@@ -148,7 +150,8 @@ An access is answered with ``cfg_err`` high, read data zero and no effect in
 each of these cases:
 
 * an address that the map does not list;
-* a write to a read-only register (ID, STATUS, ENERGY_G, ENERGY_L, SPLIT);
+* a write to a read-only register (ID, STATUS, ENERGY_G, ENERGY_L, SPLIT,
+  MISSED_S1, MISSED_S2);
 * a scale-table or kernel access while bypass is not in force;
 * a kernel access to a CPG number of CPGS_PER_STAGE or more, other than 7;
 * a kernel read with CPG number 7.
@@ -168,6 +171,11 @@ budget write fewer than 17 cycles before a   the budgets wait for the following 
 strobe
 strobe in the cycle of a charge              a charge in the tracker's input register in the strobe's cycle counts to the new window
 read of ENERGY_G or ENERGY_L and a strobe    a read performed in the strobe's cycle returns the old snapshot
+read of MISSED_S1 or MISSED_S2 and a strobe  a read performed in the strobe's cycle returns the old snapshot
+counted peak in the strobe's cycle           a peak decided in the cycle before the strobe's counts to the new window
+core reset in mid-window                     both counts and both snapshots are cleared, and the window in progress is lost
+write to MISSED_S1 or MISSED_S2              refused with cfg_err, read data zero, no effect on the count or the snapshot
+count at saturation                          further peaks leave the count at 0xFFFF, the next strobe copies 0xFFFF and the count restarts
 kernel or scale access outside bypass        refused with cfg_err, no effect
 kernel access started in the strobe cycle    completes normally, because the CPGs cannot read the SRAM until at least 8 cycles later
 that ends bypass

@@ -286,6 +286,38 @@ in any 256 cycles, so the overshoot is at most twice ``CPGS_PER_STAGE``
 allocations (10 at five CPGs), each of at most 32,736 energy units. The
 host sets the budgets with this margin.
 
+Uncancelled peak counts
+-----------------------
+
+Each stage counts the peaks that it leaves uncancelled, so that the host can
+set thresholds and guard distances and watch the block in the field. A peak is
+counted when its decision in cycle p + 3 finds the candidate flag of p set and
+mag2[p] > mag2[p+1], the stage active in each of the cycles p - 1 to p + 3, and
+the peak not allocated, whether for lack of a free CPG, for the guard distance
+or because both budgets are exhausted. The allocator registers this flag beside
+its decision, so the flag of peak p is in the register in cycle p + 4, and the
+stage's count takes it at the end of that cycle.
+
+The counts follow the windows of the budget tracker. In the cycle w in which
+the strobe register is high, each count (with the flags of cycles w - 1 and
+earlier) is copied into its snapshot, MISSED_S1 or MISSED_S2, and the count
+restarts from the flag of cycle w. A flag present in the strobe's own cycle,
+that is a peak decided in cycle w - 1, therefore counts to the new window. A
+count is 16 bits wide and saturates at 65,535, which it holds until the next
+strobe copies it. A stage can count at most one peak a cycle, so a window
+shorter than 65,536 cycles (427 us) cannot saturate.
+
+A stage counts nothing while it is inactive, nor in the cycles m to m + 3 after
+it becomes active in cycle m, because the detector has not yet refilled with
+samples taken while active. In bypass both counts therefore stay at zero, and
+with stage two disabled stage two's count stays at zero while stage one's goes
+on. A core reset clears both counts and both snapshots. The window in progress
+at the reset is lost, and the first strobe after the reset copies the peaks
+counted since the reset ended.
+
+The counts read only the allocator's decision. The sample path, the latency of
+296 cycles and the output are the same as without them.
+
 Configuration
 -------------
 
