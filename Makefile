@@ -4,8 +4,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds picture signoff early check-floorplan test ci clean \
-  check-latency check-reset check-scan check-grid-current equiv layout-checks views
+.PHONY: all synth floorplan place cts route gds eco picture signoff early check-floorplan test ci clean \
+  check-latency check-reset check-scan check-grid-current equiv layout-checks views release-netlist \
+  check-release-layout check-release-layout-bad
 
 all: place
 
@@ -22,9 +23,14 @@ define stage
 	fi
 endef
 
+# the layout starts from the netlist of release 1.0, and later changes go into it as engineering
+# change orders on the routed database
+RELEASE_COMMIT = 78bd031
+RELEASE_NETLIST = release/cfr_1v0.v.gz
+
 SETTINGS = Makefile tools/tools.mk
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/cfr_func.sdc $(SETTINGS)
-FLOORPLAN_INPUTS = $(BUILD)/synth/cfr.v constraints/cfr_func.sdc constraints/cfr_flow.sdc flow/config.mk \
+FLOORPLAN_INPUTS = $(RELEASE_NETLIST) constraints/cfr_func.sdc constraints/cfr_flow.sdc flow/config.mk \
   flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/pdn.tcl $(SETTINGS)
 PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha256 flow/config.mk flow/scan_stitch.tcl flow/report_timing.tcl $(SETTINGS)
@@ -46,11 +52,11 @@ synth:
 	$(call stage,$(BUILD)/synth,$(SYNTH_INPUTS), \
 	  $(SYNTHESIS) || { tail -n 20 $(BUILD)/synth/synth.log; false; })
 
-# the flow picks up the netlist and constraints as its synthesis results
-floorplan: synth
+# the flow picks up the released netlist and the constraints as its synthesis results
+floorplan:
 	$(call stage,$(BUILD)/floorplan,$(FLOORPLAN_INPUTS), \
 	  rm -rf $(FLOW_RESULTS) && mkdir -p $(FLOW_RESULTS) && \
-	  cp $(BUILD)/synth/cfr.v $(FLOW_RESULTS)/1_2_yosys.v && \
+	  gunzip -c $(RELEASE_NETLIST) >$(FLOW_RESULTS)/1_2_yosys.v && \
 	  cp constraints/cfr_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	  $(FLOW) floorplan && \
 	  $(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
@@ -88,10 +94,57 @@ gds: route
 	  cp $(FLOW_RESULTS)/6_final.v $(BUILD)/gds/cfr.v && \
 	  cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/gds/cfr.gds)
 
+# the released netlist from the release commit's own tree, synthesized there by its own Makefile
+release-netlist:
+	rm -rf $(BUILD)/release && mkdir -p $(BUILD)/release/tree
+	git archive $(RELEASE_COMMIT) | tar -x -C $(BUILD)/release/tree
+	mkdir -p $(BUILD)/release/tree/build
+	$(MAKE) -C $(BUILD)/release/tree synth BUILD=build/cfr
+	{ head -n 1 $(BUILD)/release/tree/build/cfr/synth/cfr.v; \
+	  echo "/* release 1.0 netlist, the start of every later engineering change: make synth at commit $(RELEASE_COMMIT), kept by make release-netlist */"; \
+	  tail -n +2 $(BUILD)/release/tree/build/cfr/synth/cfr.v; } | gzip -9n >$(RELEASE_NETLIST)
+
+# the rebuilt release layout against the figures of the release record
+RELEASE_FIGURES ?= release/cfr_1v0_figures.txt
+check-release-layout: gds
+	python3 scripts/check_release_layout.py --figures $(RELEASE_FIGURES) --def $(BUILD)/gds/cfr.def \
+	  --timing $(BUILD)/route/timing.rpt --route-log $(BUILD)/flow/logs/ihp-sg13g2/cfr/base/5_2_route.log
+
+check-release-layout-bad:
+	! $(MAKE) --no-print-directory check-release-layout RELEASE_FIGURES=tests/cases/release_figures_bad.txt
+
+# engineering change order: the patch from the two synthesized netlists goes into the routed
+# release layout, which it leaves in place apart from the cells that lose their loads
+ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/cfr/eco
+ECO_INPUTS = $(BUILD)/gds/inputs.sha256 $(BUILD)/synth/cfr.v $(RELEASE_NETLIST) scripts/eco_patch.py \
+  flow/eco.tcl flow/eco_scope.txt flow/config.mk flow/report_timing.tcl $(SETTINGS)
+CELL_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+eco: gds synth
+	$(call stage,$(BUILD)/eco,$(ECO_INPUTS), \
+	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  gunzip -c $(RELEASE_NETLIST) >$(BUILD)/eco/release.v && \
+	  python3 scripts/eco_patch.py --old $(BUILD)/eco/release.v --new $(BUILD)/synth/cfr.v \
+	    --lef $(CELL_LEFS) --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --scope flow/eco_scope.txt --patch $(BUILD)/eco/patch.tcl --report $(BUILD)/eco/patch.rpt && \
+	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	    CFR_PATCH=$(BUILD)/eco/patch.tcl CFR_ECO_LOG=$(BUILD)/eco/changes.tsv && \
+	  $(FLOW) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  for kind in odb def v gds; do cp $(ECO_RESULTS)/6_final.$$kind $(BUILD)/eco/cfr.$$kind || exit 1; done && \
+	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/report_timing.tcl CFR_STAGE=route \
+	    CFR_DB=$(ECO_RESULTS)/6_final.odb CFR_REPORT=$(BUILD)/eco/timing.rpt)
+
+# the final layout, which the views, the pictures and the sign-off take
+FINAL = $(BUILD)/eco
+FINAL_RESULTS = $(ECO_RESULTS)
+
 # picture of the routed block for the documents
 picture: doc/layout.png
-doc/layout.png: gds flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen CFR_DEF=$(BUILD)/gds/cfr.def CFR_IMAGE=$@ \
+doc/layout.png: eco flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen CFR_DEF=$(FINAL)/cfr.def CFR_IMAGE=$@ \
 	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
 
 # hand-off views: the stand-alone constraints of each mode and corner, resolved on the final layout,
@@ -104,8 +157,8 @@ SLOW_VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-VIEW_SPEF = $(FLOW_RESULTS)/6_final.spef
-VIEW_ENV = CFR_DB=$(BUILD)/gds/cfr.odb CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_DIR=$(VIEWS)
+VIEW_SPEF = $(FINAL_RESULTS)/6_final.spef
+VIEW_ENV = CFR_DB=$(FINAL)/cfr.odb CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_DIR=$(VIEWS)
 
 # the DEF is read with the flow's own technology LEF, whose via rules it uses
 VIEW_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -116,13 +169,13 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 # OpenROAD writes them, because it runs the sign-off helper itself, and the router's stand-in of the
 # helper picked another reference register for clk_core
 define view_sdc
-CFR_DEF=$(BUILD)/gds/cfr.def CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_LEFS="$(VIEW_LEFS)" CFR_VIEW_LIBS="$($(3))" \
+CFR_DEF=$(FINAL)/cfr.def CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_LEFS="$(VIEW_LEFS)" CFR_VIEW_LIBS="$($(3))" \
   CFR_SDC=constraints/cfr_$(1).sdc CFR_VIEW_CORNER=$(2) \
   CFR_VIEW_SDC=$(VIEWS)/cfr_$(1)_$(2).sdc CFR_VIEW_SLACKS=$(VIEWS)/cfr_$(1)_$(2).slacks \
   openroad -exit -no_init -no_splash -threads 1 flow/views_sdc.tcl >$(VIEWS)/sdc_$(1)_$(2).log
 endef
 
-views: gds
+views: eco
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	$(call view_sdc,func,slow,SLOW_VIEW_LIBS)
 	$(call view_sdc,func,fast,FAST_VIEW_LIBS)
@@ -132,7 +185,7 @@ views: gds
 	  $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/slow.log
 	$(VIEW_ENV) CFR_VIEW_CORNER=fast CFR_VIEW_LIBS="$(FAST_VIEW_LIBS)" CFR_VIEW_SDC=$(VIEWS)/cfr_func_fast.sdc \
 	  $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/fast.log
-	cp $(BUILD)/gds/cfr.gds $(BUILD)/gds/cfr.v $(VIEWS)/
+	cp $(FINAL)/cfr.gds $(FINAL)/cfr.v $(VIEWS)/
 	cp $(VIEW_SPEF) $(VIEWS)/cfr.spef
 
 # the views read back as the chip reads them, against the die, the interface and the flat layout
@@ -142,7 +195,7 @@ VIEW_TABLE ?= runs/views_timing.rst
 .PHONY: check-views
 check-views:
 	python3 scripts/check_views.py --views $(VIEWS) --lef $(VIEW_LEF) --tech-lef $(TECH_LEF) \
-	  --def $(BUILD)/gds/cfr.def --slow-libs "$(SLOW_VIEW_LIBS)" --fast-libs "$(FAST_VIEW_LIBS)" \
+	  --def $(FINAL)/cfr.def --slow-libs "$(SLOW_VIEW_LIBS)" --fast-libs "$(FAST_VIEW_LIBS)" \
 	  --out $(CHECKS)/views $(if $(VIEW_TABLE),--table $(VIEW_TABLE)) $(VIEW_CHECK_ARGS)
 
 # the abstract with a port dropped and an obstruction on TopMetal2 must fail the read-back
@@ -155,10 +208,10 @@ check-views-bad:
 
 # clock insertion delay and skew at the port registers and the SRAM clock pins, a session a corner
 CLOCK_DIR ?= $(BUILD)/clock
-CLOCK_ENV = CFR_DB=$(BUILD)/gds/cfr.odb CFR_SDC=constraints/cfr_func.sdc CFR_SPEF=$(FLOW_RESULTS)/6_final.spef
+CLOCK_ENV = CFR_DB=$(FINAL)/cfr.odb CFR_SDC=constraints/cfr_func.sdc CFR_SPEF=$(FINAL_RESULTS)/6_final.spef
 
 .PHONY: clock-report
-clock-report: gds
+clock-report: eco
 	mkdir -p $(CLOCK_DIR)
 	$(CLOCK_ENV) CFR_CLOCK_CORNER=slow CFR_CLOCK_LIBS="$(SLOW_VIEW_LIBS)" CFR_CLOCK_REPORT=$(CLOCK_DIR)/clock_slow.rpt \
 	  $(REPORT_TOOL) flow/report_clock.tcl >$(CLOCK_DIR)/clock_slow.log
@@ -172,15 +225,16 @@ equiv: synth
 	$(EQUIVALENCE)
 
 # the whole sign-off on a clean rebuild, then the project's own checks on the final netlist
-signoff: gds
+signoff: eco
 	signoff run signoff/cfr.toml --out build/signoff/cfr
+	$(MAKE) check-release-layout check-release-layout-bad
 	$(MAKE) check-latency check-grid-current check-floorplan check-floorplan-bad clock-report
-	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/gds/cfr.v
-	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/gds/cfr.v
-	$(MAKE) equiv NETLIST=$(BUILD)/gds/cfr.v
+	$(MAKE) check-scan SCAN_NETLIST=$(FINAL)/cfr.v
+	$(MAKE) check-reset RESET_NETLIST=$(FINAL)/cfr.v
+	$(MAKE) equiv NETLIST=$(FINAL)/cfr.v
 
 # layout checks of the sign-off command on the routed block, as CI runs them
-layout-checks: gds
+layout-checks: eco
 	signoff run signoff/cfr.toml --only slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna,placement,macros,grid --out build/signoff-layout
 
 check-floorplan: place
@@ -207,7 +261,7 @@ test:
 
 # own checks beside the sign-off command
 CHECKS = $(BUILD)/checks
-SCAN_NETLIST ?= $(BUILD)/gds/cfr.v
+SCAN_NETLIST ?= $(FINAL)/cfr.v
 SIGNOFF_RUN ?= build/signoff/cfr
 TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
@@ -228,7 +282,8 @@ check-grid-current:
 # what CI runs on every landing
 ci: test check-latency check-reset check-floorplan check-floorplan-bad early
 	$(MAKE) layout-checks
-	$(MAKE) equiv NETLIST=$(BUILD)/gds/cfr.v
+	$(MAKE) check-release-layout check-release-layout-bad
+	$(MAKE) equiv NETLIST=$(FINAL)/cfr.v
 	$(MAKE) check-scan
 
 clean:

@@ -74,3 +74,8 @@ export HOLD_SLACK_MARGIN = 0.13
 
 # finishing, without decap cells, which break the kit's Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# engineering change orders, repaired on the patch alone: the setup margin covers the global
+# router's estimate against extraction, which read up to 0.2 ns optimistic on the patch paths
+export CFR_ECO_SETUP_MARGIN = 0.45
+export CFR_ECO_HOLD_MARGIN = 0.05
