@@ -216,6 +216,65 @@ foreach entry $removed {
   puts $::log "removed\t[lindex $entry 0]\t[lindex $entry 1]"
 }
 
+# a released net that now drives more than the fanout limit of 8 hands its patch loads to a
+# buffer of the patch, fed from the net itself or from a buffered copy of it with room
+set max_fanout 8
+set leaf_buffers 0
+proc copies {net} {
+  set result [list $net]
+  for {set index 0} {$index < [llength $result]} {incr index} {
+    foreach iterm [[lindex $result $index] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend result $out
+        }
+      }
+    }
+  }
+  return $result
+}
+foreach key [dict keys $net_of] {
+  set net [dict get $net_of $key]
+  if {[catch {$net getName}] || [loads $net] <= $max_fanout} continue
+  set moved_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![dict exists $released [[$iterm getInst] getName]]} {
+      lappend moved_loads $iterm
+    }
+  }
+  if {![llength $moved_loads]} continue
+  set source NULL
+  foreach copy [copies $net] {
+    set room [expr {$max_fanout - [loads $copy]}]
+    if {$copy eq $net} {
+      incr room [llength $moved_loads]
+    }
+    if {$room >= 1} {
+      set source $copy
+      break
+    }
+  }
+  if {$source eq "NULL"} {
+    utl::error FLW 975 "no copy of [$net getName] has room for a buffer"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${prefix}fanout_buffer_$leaf_buffers"]
+  set buffered [new_net $block "${prefix}fanout_net_$leaf_buffers"]
+  foreach iterm $moved_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  connect $buffer X $buffered
+  connect $buffer A $source
+  touch $net
+  lappend patch_cells $buffer
+  puts $::log "fanout buffer\t[$buffer getName]\tfrom [$source getName]\t[llength $moved_loads] loads of [$net getName]"
+  incr leaf_buffers
+}
+utl::info FLW 976 "$leaf_buffers released nets over the fanout limit hand their new loads to a buffer"
+
 # first places: each new cell at the mean of the pins that it connects to, refined a few rounds
 # a new flop goes by its data input alone, so that it stands at the end of its cone and its
 # output carries the result to the loads
@@ -298,7 +357,6 @@ utl::info FLW 970 [format "new cells legalized, the farthest %.1f um from its fi
 # a buffer of their own, a copy of the nearest buffer that drives that pin of a released flop of the
 # same kind and whose input net has room under the fanout limit of 8, so the new sinks sit at the
 # same depth as their neighbours and no released net takes more loads
-set max_fanout 8
 array set like_names $eco_like
 
 proc distance {a b} {

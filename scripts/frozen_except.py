@@ -32,7 +32,7 @@ def main():
             sinks.append(name)
         elif fields[0] == "clock buffer":
             clock_buffers.append(name)
-        elif fields[0] not in ("reset buffer", "scan_enable buffer"):
+        elif fields[0] not in ("reset buffer", "scan_enable buffer", "fanout buffer"):
             sys.exit(f"frozen_except: unparsed line in {args.changes}: {line}")
     if not removed or not sinks or not clock_buffers:
         sys.exit(f"frozen_except: {args.changes} lists no removed cells, new flops or clock buffers")
