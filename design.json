@@ -47,7 +47,8 @@
       "+test=resets",
       "+test=budget",
       "+test=saturation",
-      "+test=workload"
+      "+test=workload",
+      "+test=missed"
     ]
   },
   "spec": "doc/specification.rst",
