@@ -6,7 +6,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route gds eco picture signoff early check-floorplan test ci clean \
   check-latency check-reset check-scan check-grid-current equiv layout-checks views release-netlist \
-  check-release-layout check-release-layout-bad
+  check-release-layout check-release-layout-bad eco-map
 
 all: place
 
@@ -140,6 +140,11 @@ eco: gds synth
 # the final layout, which the views, the pictures and the sign-off take
 FINAL = $(BUILD)/eco
 FINAL_RESULTS = $(ECO_RESULTS)
+
+# map of the cells that the engineering change order added and removed
+eco-map: doc/eco_1v1.svg
+doc/eco_1v1.svg: eco scripts/eco_map.py
+	python3 scripts/eco_map.py --start $(BUILD)/gds/cfr.def --final $(FINAL)/cfr.def --lef $(CELL_LEFS) --svg $@
 
 # picture of the routed block for the documents
 picture: doc/layout.png
