@@ -356,7 +356,9 @@ utl::info FLW 970 [format "new cells legalized, the farthest %.1f um from its fi
 # clock, reset and scan enable of the new flops: groups of up to 8 nearby flops of one kind get
 # a buffer of their own, a copy of the nearest buffer that drives that pin of a released flop of the
 # same kind and whose input net has room under the fanout limit of 8, so the new sinks sit at the
-# same depth as their neighbours and no released net takes more loads
+# same depth as their neighbours and no released net takes more loads; the input net should have
+# a driver of size 4 or more and no other copy, since two copies on a clock buffer of size 2
+# delayed its released sinks by 40 ps
 array set like_names $eco_like
 
 proc distance {a b} {
@@ -386,6 +388,7 @@ proc driver_of {net} {
 }
 
 set added_buffers 0
+set ::fed [dict create]
 proc attach {block names pin cluster kind} {
   global db prefix max_fanout added_buffers
   set sum_x 0.0
@@ -412,7 +415,16 @@ proc attach {block names pin cluster kind} {
     if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
     set input [[$buffer findITerm A] getNet]
     if {[loads $input] >= $max_fanout} continue
-    lappend candidates [list $buffer [distance $here [centre $buffer]]]
+
+    # a weak driver, or one that already took a copy, would slow every released sink below it
+    set feeder [driver_of $input]
+    set weak [expr {$feeder eq "NULL" || [regexp {_[12]$} [[[$feeder getInst] getMaster] getName]]
+                    || [dict exists $::fed [$input getName]]}]
+    lappend candidates [list $buffer [distance $here [centre $buffer]] $weak]
+  }
+  set strong [lmap candidate $candidates {if {[lindex $candidate 2]} continue; set candidate}]
+  if {[llength $strong]} {
+    set candidates $strong
   }
   if {![llength $candidates]} {
     utl::error FLW 967 "no buffer to copy for the $pin of [[lindex $cluster 0] getName]"
@@ -423,6 +435,7 @@ proc attach {block names pin cluster kind} {
   $buffer setLocation [expr {round([lindex $here 0])}] [expr {round([lindex $here 1])}]
   $buffer setPlacementStatus PLACED
   set input [[$model findITerm A] getNet]
+  dict set ::fed [$input getName] 1
   connect $buffer A $input
   set net [new_net $block "${prefix}${kind}_net_$added_buffers"]
   $net setSigType [$input getSigType]
