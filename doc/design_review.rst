@@ -150,9 +150,10 @@ that cover it.
        peaks a stage left uncancelled, which it needs to set thresholds and
        guard distances and to watch the block in the field.
      - model unit tests; top-level runs peak_dense (both counts against the
-       model at every strobe), modes (bypass and stage two disabled),
-       resets (a core reset in mid-window), cfg_port (refused writes, the
-       ID) and the strobe-cycle and saturation cases of tests/tb/README.rst;
+       model after every strobe), modes (bypass and stage two disabled),
+       resets (a core reset in mid-window and an access right after it),
+       cfg_port (refused writes, the ID) and missed (saturation at 0xFFFF,
+       reads performed in a strobe's cycle, flags in a strobe's cycle);
        allocator unit bench (the flag in every cycle); latency check at
        2 to 5 CPGs
 

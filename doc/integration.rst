@@ -136,9 +136,9 @@ feeds at a further 0.08 mV.
 Power
 -----
 
-The macro draws 70.8 mW at the typical corner (1.2 V, 25 C) on the
+The macro draws 71.5 mW at the typical corner (1.2 V, 25 C) on the
 sustained workload, the testbench's workload run at one sample a clock with
-peaks in both stages (runs/signoff_release.rst). The figure counts internal,
+peaks in both stages (runs/signoff_1v1.rst, 70.8 mW in release 1.0). The figure counts internal,
 switching and leakage power of the cells and the SRAMs' Liberty power, with
 the activity of the gate-level run and the extracted parasitics. It leaves out
 glitches, the clock's activity in scan shift, and the fast corner, where
@@ -161,20 +161,20 @@ unrelated sources. Each has its own tree inside the macro from its pin at the
 north edge. The SRAM clock pins take an early branch of the clk_core tree, so
 that their read data reaches the capture flops in time. The figures below are
 latencies from the clock pin to the rising edge at each sink on the release
-layout, with its extracted parasitics, from ``make clock-report``
+1.1 layout, with its extracted parasitics, from ``make clock-report``
 (flow/report_clock.tcl), one session a corner. The port registers are the
 input capture and output launch registers of the data ports.
 
 =========  ========  ===================  =====  =========================  ========
 corner     clock     sinks                count  insertion, min-max (ns)    skew (ns)
 =========  ========  ===================  =====  =========================  ========
-slow       clk_core  port registers          67  1.346 - 1.491              0.145   
-slow       clk_core  SRAM clock pins         14  0.640 - 1.309              0.669   
-slow       clk_core  all sinks            10673  0.640 - 1.597              0.957   
-slow       clk_cfg   port registers          84  0.284 - 0.292              0.007   
-fast       clk_core  port registers          67  0.598 - 0.654              0.055   
-fast       clk_core  SRAM clock pins         14  0.290 - 0.620              0.330   
-fast       clk_core  all sinks            10673  0.290 - 0.742              0.452   
+slow       clk_core  port registers          67  1.347 - 1.508              0.161
+slow       clk_core  SRAM clock pins         14  0.640 - 1.310              0.670
+slow       clk_core  all sinks            10739  0.640 - 1.598              0.958
+slow       clk_cfg   port registers          84  0.284 - 0.292              0.007
+fast       clk_core  port registers          67  0.599 - 0.654              0.056
+fast       clk_core  SRAM clock pins         14  0.290 - 0.621              0.331
+fast       clk_core  all sinks            10739  0.290 - 0.742              0.452
 fast       clk_cfg   port registers          84  0.122 - 0.126              0.004   
 =========  ========  ===================  =====  =========================  ========
 
@@ -205,8 +205,10 @@ Test
 
 test_mode and scan_en are 0 in operation. In scan shift, both clocks run at
 25 MHz, test_mode and scan_en are 1, and sixteen chains run from scan_in[i] to
-scan_out[i]. Chains 0 to 14 hold 710 to 712 clk_core flops each and chain 15
-the 90 clk_cfg flops, 10,749 in all, so a load takes 712 shift cycles. Every
+scan_out[i]. Chains 0 to 14 hold 710 to 745 clk_core flops each and chain 15
+the 90 clk_cfg flops, 10,815 in all, so a load takes 745 shift cycles. The
+66 flops of release 1.1 joined the chains of their nearest flops, which made
+chains 7 and 8 the longest (745 and 737, release 1.0 had 712 at most). Every
 flop is a scan flop, and the clock gates take their test enable from scan_en.
 The shift constraints are cfr_shift_slow.sdc and cfr_shift_fast.sdc.
 
@@ -237,3 +239,36 @@ to 18 ps worse. The SPEF is the flow's nominal extraction, while sign-off
 scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 The macro has no typical-corner model, and the SRAMs' fast views are
 characterized at -55 C, against -40 C for the cells.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds two read-only registers, MISSED_S1 (0x0015) and MISSED_S2
+(0x0016), with the peaks that each stage left uncancelled in the last closed
+window, and sets the ID register's version to 0x02 (interface description,
+Register map). Software that checks the version must accept 0x02. The change
+went into the routed release 1.0 layout as an engineering change order
+(runs/eco_1v1.rst), so the macro's outside is that of release 1.0.
+
+==========================================  ============  ==========================================================
+item                                        1.1 against   shown by
+                                            1.0
+==========================================  ============  ==========================================================
+pins: names, shapes, layers, edges, order   unchanged     sign-off frozen check, ports, pins and pin_order
+outline, die and core                       unchanged     sign-off frozen check, outline
+supplies, grid and TopMetal1 pins           unchanged     scripts/def_changes.py: supply wiring unchanged
+LEF abstract: outline, pins, layers,        unchanged     ``make check-views`` (the LEF against the die, the ports
+obstructions                                              and the layers)
+register map and ID version                 changed       interface description; testbench runs cfg_port and missed
+timing models and stand-alone SDCs          changed       ``make check-views``, runs/views_timing.rst
+netlist, SPEF and GDS                       changed       rebuilt by ``make views``
+scan chains                                 changed       ``make check-scan``, chains 7 to 9 longer (Test above)
+==========================================  ============  ==========================================================
+
+In the timing models every port group moved by 5 ps or less, apart from
+win_strobe: its hold fell by 29 ps at the slow corner (0.312 to 0.283 ns) and
+by 11 ps at the fast one (0.090 to 0.079 ns), and its setup grew by 15 and
+7 ps, because the strobe register's clock now arrives later. The router laid
+that register's clock nets again round the new cells (runs/eco_1v1.rst). A
+chip that timed against the 1.0 models must read the 1.1 ones again
+(runs/views_timing.rst).

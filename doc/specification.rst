@@ -462,6 +462,12 @@ between the north and south halves, since the SRAMs block Metal2 to Metal4 over
 their whole area, and the global route overflowed there by 5,441 tracks.
 Standing, the fifth kernel SRAMs leave 1,157 um (runs/global_route_clean.rst).
 
+Release 1.1 keeps the routed layout of release 1.0 and adds the uncancelled
+peak counts to it as an engineering change order on all layers up to Metal5
+(runs/eco_1v1.rst). The outline, the pins, the grid and every released cell
+stay where they were. The new cells sit in the free sites nearest their
+loads, most of them around the register file at the north centre.
+
 Each clock has its own tree from its pin at the north centre, with at most 8
 sinks a buffer (the Liberty fanout limit). The SRAM read data reaches the pins
 5.26 ns after the clock at the slow corner, so it is captured by flip-flops
