@@ -92,3 +92,60 @@ the Metal1 rails::
 The release 1.0 record quoted the Metal1 rails (40%) and the via stacks (10%) but not Metal4,
 and its run folder is gone, so the Metal4 share can't be set against 1.0's. The grid is
 unchanged and (536, 685) lies at the stage one delay SRAM, away from the patch.
+
+Release run
+-----------
+
+The release commit is 9ed7c37. A first release commit, 1c42a76, failed CI's latency check on a
+clean clone: the latency bench still expected the ID of release 1.0 (0xCF520105). 9ed7c37
+corrects the bench and nothing else, and the ``make signoff`` started on 1c42a76 was stopped
+before it finished.
+
+9ed7c37 was cloned into /work/release-1v1, a folder beside the working checkout, so that the
+sign-off finds the lock of the specification's limits, with build/ linked to an empty folder
+under /var/cache. These commands ran one after another on it, beside CI's own run of the same
+commit for the first 18 minutes:
+
+====================  ===========  ====  ==============================================
+command               time         exit  result
+====================  ===========  ====  ==============================================
+make signoff          51 min 13 s  0     SIGNOFF PASS, then every own check passed
+make views            3 min 54 s   0     GDS, LEF, two models, netlist, SPEF, four SDCs
+make check-views      1 min 5 s    0     check_views: PASS (0 problems)
+make check-views-bad  30 s         0     the bad abstract failed with 3 problems
+====================  ===========  ====  ==============================================
+
+``make signoff`` synthesized the RTL, rebuilt the release 1.0 layout from its netlist, put the
+ECO into it and ran the whole sign-off command::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 456 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cfr: 32 passed; not applicable: rebuilt, levels
+
+lock compared the project's limits with the specification's lock, frozen compared the ECO
+layout with the rebuilt release 1.0 layout, and record compared 18 figures with runs/signoff.csv.
+Every other check passed with the item counts of signoff_1v1, the worst slack of each mode and
+corner equals the table above, and the start and final DEFs equal those of the working tree byte
+for byte. The project's own checks then gave::
+
+   RELEASE LAYOUT PASS build/cfr/gds/cfr.def
+   RELEASE LAYOUT FAIL build/cfr/gds/cfr.def   (release_figures_bad.txt, as it must)
+   LATENCY PASS 296 cycles
+   GRID CURRENT PASS
+   FLOORPLAN PASS
+   FLOORPLAN FAIL   (check_floorplan_bad.def, as it must)
+   FLOORPLAN FAIL   (check_floorplan_bad5.def, as it must)
+   SCAN PASS 10815 flops on 16 chains, build/cfr/eco/cfr.v
+   RESET PASS build/cfr/eco/cfr.v
+   equiv: ports: EQUIVALENT, 2896 of 2896 points compared, 0 open
+   equiv: registers: EQUIVALENT, 35341 of 35341 points compared, 0 open
+   equiv: PASS build/cfr/eco/cfr.v
+
+and the clock report. The checkout stayed clean: the regenerated runs/views_timing.rst equalled
+the committed one. CI's ``.ci/run`` passed on a clean clone of 9ed7c37 with an empty HOME in 18
+minutes.
+
+Not run on the release commit: the mutant draws with other seeds (run on the working tree,
+tests/tb/README.rst), and a timing run with the chip's own grid or tree.

@@ -101,9 +101,10 @@ make check-views-bad  35 s         0     the bad abstract failed with 3 problems
 Every check that passed in signoff_record passed again with the same item counts, and record
 compared 18 figures with runs/signoff.csv and passed, so the layout and its figures are those of
 signoff_record: setup +0.457 ns, hold +0.063 ns, 93,422 synthesized cells, 70.8 mW. lock was not
-applicable, because the lock of the specification's limits lies outside the repository and a
-clean checkout does not have it; ``signoff lock`` in the working tree passes, and signoff_record
-compared it (2 of 2).
+applicable in this run, because the clone lay in a folder of its own under /var/cache, where the
+lock of the specification's limits is not found beside the checkout. That is not a limit of a
+clean checkout: a clone placed beside the working checkout compares the lock, as the release run
+of 1.1 did (runs/signoff_1v1.rst). signoff_record compared it in the working tree (2 of 2).
 
 The worst path of each check, mode and corner in the release run's timing reports (register
 names without their cell suffix):
