@@ -1,12 +1,15 @@
 BUILD ?= build/cfr
 FLOW_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/cfr/base
 RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
+SYNTH_DIR ?= $(BUILD)/synth
+EQUIV_DIR ?= $(BUILD)/equiv
 
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route gds eco picture signoff early check-floorplan test ci clean \
-  check-latency check-reset check-scan check-grid-current equiv layout-checks views release-netlist \
-  check-release-layout check-release-layout-bad eco-map
+  check-latency check-reset check-scan check-grid-current equiv layout-checks views \
+  check-release-layout check-release-layout-bad eco-map eco-tree eco-synth eco-test eco-equiv \
+  signoff-frozen signoff-eco
 
 all: place
 
@@ -23,14 +26,9 @@ define stage
 	fi
 endef
 
-# the layout starts from the netlist of release 1.0, and later changes go into it as engineering
-# change orders on the routed database
-RELEASE_COMMIT = 78bd031
-RELEASE_NETLIST = release/cfr_1v0.v.gz
-
 SETTINGS = Makefile tools/tools.mk
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/cfr_func.sdc $(SETTINGS)
-FLOORPLAN_INPUTS = $(RELEASE_NETLIST) constraints/cfr_func.sdc constraints/cfr_flow.sdc flow/config.mk \
+FLOORPLAN_INPUTS = $(BUILD)/synth/cfr.v constraints/cfr_func.sdc constraints/cfr_flow.sdc flow/config.mk \
   flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/pdn.tcl $(SETTINGS)
 PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha256 flow/config.mk flow/scan_stitch.tcl flow/report_timing.tcl $(SETTINGS)
@@ -49,14 +47,14 @@ endef
 
 synth:
 	$(if $(RTL_FILES),,$(error no RTL files: design.json lists none, or give RTL_FILES))
-	$(call stage,$(BUILD)/synth,$(SYNTH_INPUTS), \
-	  $(SYNTHESIS) || { tail -n 20 $(BUILD)/synth/synth.log; false; })
+	$(call stage,$(SYNTH_DIR),$(SYNTH_INPUTS), \
+	  $(SYNTHESIS) || { tail -n 20 $(SYNTH_DIR)/synth.log; false; })
 
-# the flow picks up the released netlist and the constraints as its synthesis results
-floorplan:
+# the flow picks up the netlist and constraints as its synthesis results
+floorplan: synth
 	$(call stage,$(BUILD)/floorplan,$(FLOORPLAN_INPUTS), \
 	  rm -rf $(FLOW_RESULTS) && mkdir -p $(FLOW_RESULTS) && \
-	  gunzip -c $(RELEASE_NETLIST) >$(FLOW_RESULTS)/1_2_yosys.v && \
+	  cp $(BUILD)/synth/cfr.v $(FLOW_RESULTS)/1_2_yosys.v && \
 	  cp constraints/cfr_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	  $(FLOW) floorplan && \
 	  $(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
@@ -94,16 +92,6 @@ gds: route
 	  cp $(FLOW_RESULTS)/6_final.v $(BUILD)/gds/cfr.v && \
 	  cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/gds/cfr.gds)
 
-# the released netlist from the release commit's own tree, synthesized there by its own Makefile
-release-netlist:
-	rm -rf $(BUILD)/release && mkdir -p $(BUILD)/release/tree
-	git archive $(RELEASE_COMMIT) | tar -x -C $(BUILD)/release/tree
-	mkdir -p $(BUILD)/release/tree/build
-	$(MAKE) -C $(BUILD)/release/tree synth BUILD=build/cfr
-	{ head -n 1 $(BUILD)/release/tree/build/cfr/synth/cfr.v; \
-	  echo "/* release 1.0 netlist, the start of every later engineering change: make synth at commit $(RELEASE_COMMIT), kept by make release-netlist */"; \
-	  tail -n +2 $(BUILD)/release/tree/build/cfr/synth/cfr.v; } | gzip -9n >$(RELEASE_NETLIST)
-
 # the rebuilt release layout against the figures of the release record
 RELEASE_FIGURES ?= release/cfr_1v0_figures.txt
 check-release-layout: gds
@@ -113,24 +101,61 @@ check-release-layout: gds
 check-release-layout-bad:
 	! $(MAKE) --no-print-directory check-release-layout RELEASE_FIGURES=tests/cases/release_figures_bad.txt
 
-# engineering change order: the patch from the two synthesized netlists goes into the routed
-# release layout, which it leaves in place apart from the cells that lose their loads
+# engineering change order: the change's patches go into a copy of rtl/, model/ and tests/, and the
+# functional patch between the two syntheses into the routed layout of the frozen design, which it
+# leaves in place apart from the cells that lose their loads
+ECO ?= eco/1v1
+ECO_NAME = $(notdir $(ECO))
+ECO_TREE = $(BUILD)/eco-tree
+ECO_SYNTH = $(BUILD)/eco-synth
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(ECO)/design.json"))["files"])' 2>/dev/null)
+
+# a hunk that does not apply exactly, offsets aside, stops the build
+eco-tree:
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	rsync -a --exclude __pycache__ --exclude .pytest_cache rtl model tests $(ECO_TREE)/
+	for patch in $(ECO)/*.patch; do \
+	  patch -d $(ECO_TREE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s <$$patch || exit 1; \
+	done
+	test -n "$(ECO_RTL_FILES)" && ls $(ECO_RTL_FILES) >/dev/null
+
+# a patch whose context does not match must stop the copy
+.PHONY: eco-tree-bad
+eco-tree-bad:
+	! $(MAKE) --no-print-directory eco-tree ECO=tests/cases/eco_bad ECO_TREE=$(BUILD)/eco-tree-bad \
+	  ECO_RTL_FILES="$(addprefix $(BUILD)/eco-tree-bad/,$(RTL_FILES))"
+
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL_FILES)"
+
+# the copy's model tests, its vectors against a fresh generation, and its testbench in sign-off
+eco-test: eco-tree
+	cd $(ECO_TREE) && python3 -m pytest -q -p no:cacheprovider model
+	rm -rf $(BUILD)/eco-cases && cp -R $(ECO_TREE)/tests/cases $(BUILD)/eco-cases
+	cd $(ECO_TREE) && python3 model/gen_cases.py >../eco-cases.log
+	diff -r $(BUILD)/eco-cases $(ECO_TREE)/tests/cases
+	signoff run signoff/cfr_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff-test-$(ECO_NAME)
+
+# the final netlist of the change against the patched RTL
+eco-equiv: eco-synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/eco/cfr.v SYNTH_DIR=$(ECO_SYNTH) \
+	  EQUIV_DIR=$(BUILD)/eco-equiv RTL_FILES="$(ECO_RTL_FILES)"
+
 ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/cfr/eco
-ECO_INPUTS = $(BUILD)/gds/inputs.sha256 $(BUILD)/synth/cfr.v $(RELEASE_NETLIST) scripts/eco_patch.py \
-  flow/eco.tcl flow/eco_scope.txt flow/config.mk flow/report_timing.tcl $(SETTINGS)
+ECO_INPUTS = $(BUILD)/gds/inputs.sha256 $(BUILD)/synth/cfr.v $(ECO_SYNTH)/cfr.v scripts/eco_patch.py \
+  flow/eco.tcl $(ECO)/scope.txt flow/config.mk flow/report_timing.tcl $(SETTINGS)
 CELL_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-eco: gds synth
+eco: gds eco-synth
 	$(call stage,$(BUILD)/eco,$(ECO_INPUTS), \
 	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
-	  gunzip -c $(RELEASE_NETLIST) >$(BUILD)/eco/release.v && \
-	  python3 scripts/eco_patch.py --old $(BUILD)/eco/release.v --new $(BUILD)/synth/cfr.v \
+	  python3 scripts/eco_patch.py --old $(BUILD)/synth/cfr.v --new $(ECO_SYNTH)/cfr.v \
 	    --lef $(CELL_LEFS) --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --scope flow/eco_scope.txt --patch $(BUILD)/eco/patch.tcl --report $(BUILD)/eco/patch.rpt && \
-	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	    --scope $(ECO)/scope.txt --patch $(BUILD)/eco/patch.tcl --report $(BUILD)/eco/patch.rpt && \
+	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco CFR_ECO_NAME=$(ECO_NAME) \
 	    CFR_PATCH=$(BUILD)/eco/patch.tcl CFR_ECO_LOG=$(BUILD)/eco/changes.tsv && \
 	  $(FLOW) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  for kind in odb def v gds; do cp $(ECO_RESULTS)/6_final.$$kind $(BUILD)/eco/cfr.$$kind || exit 1; done && \
@@ -229,18 +254,33 @@ NETLIST ?= $(BUILD)/synth/cfr.v
 equiv: synth
 	$(EQUIVALENCE)
 
-# the whole sign-off on a clean rebuild, then the project's own checks on the final netlist
+# the whole sign-off on a clean rebuild: the frozen design and the change, each with its own
+# configuration and side by side, then the project's own checks on both
 signoff: eco
-	signoff run signoff/cfr.toml --out build/signoff/cfr
+	$(MAKE) --no-print-directory -j2 -O signoff-frozen signoff-eco
 	$(MAKE) check-release-layout check-release-layout-bad
-	$(MAKE) check-latency check-grid-current check-floorplan check-floorplan-bad clock-report
-	$(MAKE) check-scan SCAN_NETLIST=$(FINAL)/cfr.v
-	$(MAKE) check-reset RESET_NETLIST=$(FINAL)/cfr.v
-	$(MAKE) equiv NETLIST=$(FINAL)/cfr.v
+	$(MAKE) check-floorplan check-floorplan-bad clock-report
+	$(MAKE) check-latency
+	$(MAKE) check-latency LATENCY_TREE=$(ECO_TREE) CHECKS=$(ECO_CHECKS)
+	$(MAKE) check-grid-current
+	$(MAKE) check-grid-current SIGNOFF_RUN=build/signoff/cfr_$(ECO_NAME)
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/gds/cfr.v
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/eco/cfr.v CHECKS=$(ECO_CHECKS)
+	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/gds/cfr.v
+	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/eco/cfr.v CHECKS=$(ECO_CHECKS)
+	$(MAKE) equiv NETLIST=$(BUILD)/gds/cfr.v
+	$(MAKE) eco-equiv
 
-# layout checks of the sign-off command on the routed block, as CI runs them
+signoff-frozen:
+	signoff run signoff/cfr.toml --out build/signoff/cfr $(SIGNOFF_ARGS)
+
+signoff-eco:
+	signoff run signoff/cfr_$(ECO_NAME).toml --out build/signoff/cfr_$(ECO_NAME) $(SIGNOFF_ARGS)
+
+# layout checks of the sign-off command on the routed change, as CI runs them
 layout-checks: eco
-	signoff run signoff/cfr.toml --only slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna,placement,macros,grid --out build/signoff-layout
+	signoff run signoff/cfr_$(ECO_NAME).toml --only slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna,placement,macros,grid,frozen \
+	  --out build/signoff-layout
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk \
@@ -266,12 +306,15 @@ test:
 
 # own checks beside the sign-off command
 CHECKS = $(BUILD)/checks
+ECO_CHECKS = $(BUILD)/checks-eco
 SCAN_NETLIST ?= $(FINAL)/cfr.v
 SIGNOFF_RUN ?= build/signoff/cfr
 TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
+LATENCY_TREE ?= .
+
 check-latency:
-	python3 scripts/check_latency.py --simulator "$(SIMULATOR)" --out $(CHECKS)/latency
+	python3 scripts/check_latency.py --simulator "$(SIMULATOR)" --tree $(LATENCY_TREE) --out $(CHECKS)/latency
 
 RESET_NETLIST ?= $(BUILD)/synth/cfr.v
 
@@ -285,10 +328,10 @@ check-grid-current:
 	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
 
 # what CI runs on every landing
-ci: test check-latency check-reset check-floorplan check-floorplan-bad early
+ci: test eco-tree-bad eco-test check-latency check-reset check-floorplan check-floorplan-bad early
 	$(MAKE) layout-checks
 	$(MAKE) check-release-layout check-release-layout-bad
-	$(MAKE) equiv NETLIST=$(FINAL)/cfr.v
+	$(MAKE) eco-equiv
 	$(MAKE) check-scan
 
 clean:

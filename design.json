@@ -29,6 +29,7 @@
   "bench": {
     "top": "cfr_tb",
     "files": [
+      "tests/tb/cfr_tb_cases.sv",
       "tests/tb/cfr_tb_host.sv",
       "tests/tb/cfr_tb_monitor.sv",
       "tests/tb/cfr_tb.sv"
@@ -47,8 +48,7 @@
       "+test=resets",
       "+test=budget",
       "+test=saturation",
-      "+test=workload",
-      "+test=missed"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@ global_route -start_incremental
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set prefix eco_1v1_
+set prefix eco_$::env(CFR_ECO_NAME)_
 set ::touched [dict create]
 set ::log [open $::env(CFR_ECO_LOG) w]
 

@@ -12,7 +12,6 @@ FULL_BUDGET = 0xFFFFFFFF
 MAX_THRESHOLD = 0xFFFFF
 HALF_SPLIT = 2048
 UNIT_SPLIT = 4096
-MISSED_LIMIT = 0xFFFF
 
 ADDR_ID = 0x0000
 ADDR_CTRL = 0x0001
@@ -28,8 +27,6 @@ ADDR_BUDGET_L = 0x0011
 ADDR_ENERGY_G = 0x0012
 ADDR_ENERGY_L = 0x0013
 ADDR_SPLIT = 0x0014
-ADDR_MISSED_S1 = 0x0015
-ADDR_MISSED_S2 = 0x0016
 ADDR_S1_SCALE = 0x0100
 ADDR_S2_SCALE = 0x0140
 ADDR_KERNEL = 0x8000
@@ -64,7 +61,7 @@ STAGE_SETTING_ADDRESSES = (
 
 
 def id_value(cpgs=CPGS_PER_STAGE):
-    return 0xCF520200 | cpgs
+    return 0xCF520100 | cpgs
 
 
 def round_shift(value, bits):
@@ -145,17 +142,14 @@ class Allocator:
         self.distance = 255
         self.alloc = False
         self.onehot = 0
-        self.missed = False
         self.history = [False] * 4
 
     def clock(self, active, exhausted, cand_valid, cand_mag2, next_mag2, guard):
-        peak = cand_valid and cand_mag2 > next_mag2
-        refilled = active and all(self.history)
+        enabled = active and all(self.history) and not exhausted
         free = [index for index, count in enumerate(self.busy) if count == 0]
-        decide = (peak and refilled and not exhausted
+        decide = (cand_valid and cand_mag2 > next_mag2 and enabled
                   and bool(free) and self.distance >= guard)
         chosen = free[0] if decide else None
-        self.missed = peak and refilled and not decide
 
         self.history = [active] + self.history[:3]
         if not active:
@@ -499,8 +493,6 @@ class RegisterFile:
         self.in_force = dict(self.shadow)
         self.pending = False
         self.write = None
-        self.missed_count = [0, 0]
-        self.missed = [0, 0]
 
     def bypass(self):
         return bool(self.in_force[ADDR_CTRL] & CTRL_BYPASS)
@@ -514,16 +506,10 @@ class RegisterFile:
             settings.append((enabled,) + tuple(self.in_force[address] for address in addresses))
         return settings
 
-    def clock(self, strobe, missed=(False, False)):
-        # a flag present in the strobe's cycle starts the new window
+    def clock(self, strobe):
         if strobe:
             self.in_force = dict(self.shadow)
             self.pending = False
-            self.missed = self.missed_count
-            self.missed_count = [int(flag) for flag in missed]
-        else:
-            self.missed_count = [min(count + int(flag), MISSED_LIMIT)
-                                 for count, flag in zip(self.missed_count, missed)]
         if self.write is not None:
             address, value = self.write
             if address in self.shadow:
@@ -570,12 +556,11 @@ class Cfr:
         split = self.tracker.split
         exhausted = self.tracker.exhausted()
         energies = [stage.charge() for stage in self.stages]
-        missed = [stage.allocator.missed for stage in self.stages]
         stage1_out = self.stages[0].output
         stage2_out = self.stages[1].output
 
         self.tracker.clock(strobe, energies)
-        self.registers.clock(strobe, missed)
+        self.registers.clock(strobe)
         decisions = (
             self.stages[0].clock(self.transfer_in, settings[0], split, exhausted),
             self.stages[1].clock(self.transfer_mid[2], settings[1], split, exhausted),
@@ -640,8 +625,6 @@ class Cfr:
             ADDR_ENERGY_G: lambda: tracker.snapshot[0],
             ADDR_ENERGY_L: lambda: tracker.snapshot[1],
             ADDR_SPLIT: lambda: tracker.split,
-            ADDR_MISSED_S1: lambda: registers.missed[0],
-            ADDR_MISSED_S2: lambda: registers.missed[1],
         }
         if address in read_only:
             return refused if write else (False, read_only[address]())
@@ -677,27 +660,16 @@ class Cfr:
 
         return refused
 
-    def probe(self, write, address, data=0):
-        """Result of an access in this cycle, without its effect."""
-        held = (self.registers.write, self.tracker.write, self.scale_write, self.kernel_write)
-        result = self.access(write, address, data)
-        self.registers.write, self.tracker.write, self.scale_write, self.kernel_write = held
-        return result
-
 
 class Simulation:
-    """Runs the block against a stimulus with host accesses and core resets at fixed cycles.
+    """Runs the block against a stimulus with host accesses and core resets at fixed cycles."""
 
-    A probe is an access whose result is taken in its cycle and whose effect is dropped.
-    """
-
-    def __init__(self, stim, accesses=(), resets=(), cpgs=CPGS_PER_STAGE, record=False, probes=()):
+    def __init__(self, stim, accesses=(), resets=(), cpgs=CPGS_PER_STAGE, record=False):
         self.stim = stim
         self.accesses = sorted(accesses, key=lambda item: item[0])
         self.resets = list(resets)
         self.cpgs = cpgs
         self.record = record
-        self.probes = list(probes)
 
     def run(self):
         cycles = len(self.stim)
@@ -712,25 +684,16 @@ class Simulation:
                 raise ValueError("two host accesses land in cycle %d" % cycle)
             by_cycle[cycle] = (number, write, address, data)
 
-        probing = {}
-        for number, (cycle, write, address, data) in enumerate(self.probes):
-            probing.setdefault(cycle, []).append((number, write, address, data))
-
         outputs = [0] * cycles
         results = [None] * len(self.accesses)
-        probe_results = [None] * len(self.probes)
         decisions = ([], [])
         allocator_inputs = ([], [])
         stage_io = ([], [])
-        missed = ([], [])
         if not in_reset[0]:
             block.load_port(self.stim[0])
 
         for cycle in range(cycles):
             outputs[cycle] = block.output_word()
-            if not in_reset[cycle] and not in_reset[cycle + 1]:
-                for number, write, address, data in probing.get(cycle, ()):
-                    probe_results[number] = block.probe(write, address, data)
             if cycle in by_cycle:
                 number, write, address, data = by_cycle[cycle]
                 if in_reset[cycle] or in_reset[cycle + 1]:
@@ -741,8 +704,6 @@ class Simulation:
                     inputs.append(stage.allocator_inputs())
                 for stage, log in zip(block.stages, stage_io):
                     log.append((stage.input, stage.output))
-                for stage, log in zip(block.stages, missed):
-                    log.append(stage.allocator.missed)
 
             if in_reset[cycle + 1]:
                 block.reset()
@@ -757,11 +718,9 @@ class Simulation:
         self.block = block
         self.outputs = outputs
         self.results = results
-        self.probe_results = probe_results
         self.decisions = decisions
         self.allocator_inputs = allocator_inputs
         self.stage_io = stage_io
-        self.missed = missed
         return self
 
     def decision_list(self, stage):

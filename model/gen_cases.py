@@ -7,12 +7,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cfr_model import (  # noqa: E402
     ADDR_BUDGET_G, ADDR_BUDGET_L, ADDR_CTRL, ADDR_ENERGY_G, ADDR_ENERGY_L, ADDR_ID,
-    ADDR_KERNEL, ADDR_MISSED_S1, ADDR_MISSED_S2, ADDR_S1_GUARD, ADDR_S1_SCALE, ADDR_S1_SHIFT,
-    ADDR_S1_THRESHOLD, ADDR_S2_GUARD, ADDR_S2_SCALE, ADDR_S2_SHIFT, ADDR_S2_THRESHOLD,
-    ADDR_SPLIT, ADDR_STATUS, Allocator, BROADCAST_CPG, BudgetTracker, CENTRE_TAP,
-    CPGS_PER_STAGE, FULL_BUDGET, KERNEL_GSM, KERNEL_LTE, LATENCY, MISSED_LIMIT, SCALE_ENTRIES,
-    STATUS_BUDGET_PENDING, STATUS_G_EXHAUSTED, STATUS_L_EXHAUSTED, STATUS_PENDING, TAPS,
-    UNIT_SPLIT, Simulation, cancellation_errors, pack_sample, pack_tap, scale_entry,
+    ADDR_KERNEL, ADDR_S1_GUARD, ADDR_S1_SCALE, ADDR_S1_SHIFT, ADDR_S1_THRESHOLD,
+    ADDR_S2_GUARD, ADDR_S2_SCALE, ADDR_S2_SHIFT, ADDR_S2_THRESHOLD, ADDR_SPLIT,
+    ADDR_STATUS, Allocator, BROADCAST_CPG, BudgetTracker, CENTRE_TAP, CPGS_PER_STAGE,
+    FULL_BUDGET, KERNEL_GSM, KERNEL_LTE, LATENCY, SCALE_ENTRIES, STATUS_BUDGET_PENDING,
+    STATUS_G_EXHAUSTED, STATUS_L_EXHAUSTED, STATUS_PENDING, TAPS, UNIT_SPLIT,
+    Simulation, cancellation_errors, pack_sample, pack_tap, scale_entry,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -34,16 +34,8 @@ DECISION = 3
 FIRST_TAP = 12
 SETTLE = 3
 
-# cycle in which each stage's missed flag of a block input is in the allocator's register
-MISSED_FLAG = (STAGE1_DELAY + DECISION + 1, STAGE2_DELAY + DECISION + 1)
-
 # a write started this many cycles before a strobe lands 3 to 14 cycles before it in every profile
 LATE_START = 16
-
-# A swept access has its answer given for each cycle in which it can be performed, counted from
-# its start, and must find the control port idle for this many cycles before it.
-SWEEP_CYCLES = range(1, 21)
-SWEEP_IDLE = 40
 
 THRESHOLD = 0x10000
 SHIFT = 13
@@ -121,15 +113,15 @@ def cpg_taps(stage, cpg, kernel):
 
 
 class HostOp:
-    __slots__ = ("kind", "start", "address", "data", "length", "swept")
+    __slots__ = ("kind", "start", "address", "data", "length", "compared")
 
-    def __init__(self, kind, start, address=0, data=0, length=0, swept=False):
+    def __init__(self, kind, start, address=0, data=0, length=0, compared=True):
         self.kind = kind
         self.start = start
         self.address = address
         self.data = data
         self.length = length
-        self.swept = swept
+        self.compared = compared
 
 
 def landings(ops, profile):
@@ -157,14 +149,13 @@ def landings(ops, profile):
 
 
 class Case:
-    def __init__(self, name, seed, dont_care=False, strobe_hits=0):
+    def __init__(self, name, seed, dont_care=False):
         self.name = name
         self.rnd = random.Random(seed)
         self.stim = []
         self.ops = []
         self.cursor = 8
         self.dont_care = dont_care
-        self.strobe_hits = strobe_hits
 
     # stimulus
     def extend(self, cycles):
@@ -210,11 +201,11 @@ class Case:
     def at(self, cycle):
         self.cursor = cycle
 
-    def write(self, address, data, swept=False):
-        self.ops.append(HostOp(OP_WRITE, self.cursor, address, data, swept=swept))
+    def write(self, address, data, compared=True):
+        self.ops.append(HostOp(OP_WRITE, self.cursor, address, data, compared=compared))
 
-    def read(self, address, swept=False):
-        self.ops.append(HostOp(OP_READ, self.cursor, address, swept=swept))
+    def read(self, address):
+        self.ops.append(HostOp(OP_READ, self.cursor, address))
 
     def core_reset(self, length=RESET_NS):
         self.ops.append(HostOp(OP_CORE_RESET, self.cursor, length=length))
@@ -249,10 +240,6 @@ class Case:
         for index in range(SCALE_ENTRIES):
             self.write(base + index, scale_entry(threshold, shift, index))
 
-    def read_missed(self):
-        self.read(ADDR_MISSED_S1)
-        self.read(ADDR_MISSED_S2)
-
     def settings(self, stage, threshold=THRESHOLD, shift=SHIFT, guard=0):
         addresses = ((ADDR_S1_THRESHOLD, ADDR_S1_SHIFT, ADDR_S1_GUARD),
                      (ADDR_S2_THRESHOLD, ADDR_S2_SHIFT, ADDR_S2_GUARD))[stage]
@@ -260,20 +247,6 @@ class Case:
             self.write(address, value)
 
     # checking and output
-    def sweep_probes(self, profile):
-        """Each swept access at every cycle of SWEEP_CYCLES, with the control port idle before it."""
-        probes = []
-        for number, op in enumerate(self.ops):
-            if not op.swept:
-                continue
-            free = landings(self.ops[:number], profile)[2]
-            if op.start - free < SWEEP_IDLE:
-                raise ValueError("%s: swept access %d starts %.1f cycles after the one before (%s)"
-                                 % (self.name, number, op.start - free, profile))
-            probes += [(op.start + offset, op.kind == OP_WRITE, op.address, op.data)
-                       for offset in SWEEP_CYCLES]
-        return probes
-
     def simulate(self):
         runs = {}
         for profile in PROFILES:
@@ -281,7 +254,7 @@ class Case:
             if accesses and accesses[-1][0] >= len(self.stim) - 2 or free >= len(self.stim):
                 raise ValueError("%s: host operations run past the stimulus (%s)" % (self.name, profile))
             simulation = Simulation(self.stim, [a[:4] for a in accesses], resets,
-                                    record=profile == "nominal", probes=self.sweep_probes(profile)).run()
+                                    record=profile == "nominal").run()
             by_op = {a[4]: result for a, result in zip(accesses, simulation.results)}
             runs[profile] = (simulation, by_op)
 
@@ -290,13 +263,10 @@ class Case:
         differs = bytearray(cycles)
         for profile, (simulation, by_op) in runs.items():
             for number, result in by_op.items():
-                if result != results[number] and not self.ops[number].swept:
+                if result != results[number] and self.ops[number].compared:
                     op = self.ops[number]
                     raise ValueError("%s: access %d to 0x%04x depends on its landing cycle (%s)"
                                      % (self.name, number, op.address, profile))
-            if None in simulation.probe_results or simulation.probe_results != nominal.probe_results:
-                raise ValueError("%s: a swept access meets a reset or depends on the other landings (%s)"
-                                 % (self.name, profile))
             for cycle in range(cycles):
                 if simulation.outputs[cycle] != nominal.outputs[cycle]:
                     differs[cycle] = 1
@@ -312,7 +282,6 @@ class Case:
 
         self.simulation = nominal
         self.results = results
-        self.sweep = nominal.probe_results
         self.dont_care_mask = dont_care
         return nominal
 
@@ -338,32 +307,14 @@ class Case:
                         rdata = 0
                 else:
                     data = op.length
-                if op.swept:
+                if not op.compared:
                     error, rdata = 0, 0
-                flags = int(error) | int(op.swept) << 1
+                flags = int(error) | int(not op.compared) << 1
                 word = (op.start << 104 | op.kind << 100 | flags << 96 | op.address << 80
                         | (data & 0xFFFFFFFF) << 48 | (rdata & 0xFFFFFFFF) << 16)
                 handle.write("%032x\n" % word)
-
-        lines = []
-        answers = iter(self.sweep)
-        for number, op in enumerate(self.ops):
-            if not op.swept:
-                continue
-            for offset in SWEEP_CYCLES:
-                error, rdata = next(answers)
-                if op.kind == OP_WRITE:
-                    rdata = 0
-                word = number << 57 | (op.start + offset) << 33 | int(error) << 32 | rdata & 0xFFFFFFFF
-                lines.append("%019x\n" % word)
-        sweep = os.path.join(folder, "sweep.hex")
-        if lines:
-            with open(sweep, "w") as handle:
-                handle.writelines(lines)
-        elif os.path.exists(sweep):
-            os.remove(sweep)
         with open(os.path.join(folder, "meta.hex"), "w") as handle:
-            handle.write("%08x\n%08x\n%08x\n%08x\n" % (len(self.stim), len(self.ops), len(lines), self.strobe_hits))
+            handle.write("%08x\n%08x\n" % (len(self.stim), len(self.ops)))
 
 
 def stage_one_sample(cycle):
@@ -383,20 +334,12 @@ def expect(condition, case, message):
         raise ValueError("%s: %s" % (case.name, message))
 
 
-def missed_reads(case):
-    """Answers of the MISSED_S1 and MISSED_S2 reads, in pairs."""
-    values = [case.results[number][1] for number, op in enumerate(case.ops)
-              if op.kind == OP_READ and op.address in (ADDR_MISSED_S1, ADDR_MISSED_S2) and not op.swept]
-    return list(zip(values[0::2], values[1::2]))
-
-
 def case_bypass():
     case = Case("bypass", seed=1)
     for address in (ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_S1_THRESHOLD, ADDR_S1_SHIFT,
                     ADDR_S1_GUARD, ADDR_S2_THRESHOLD, ADDR_S2_SHIFT, ADDR_S2_GUARD,
                     ADDR_BUDGET_G, ADDR_BUDGET_L, ADDR_ENERGY_G, ADDR_ENERGY_L, ADDR_SPLIT,
-                    ADDR_MISSED_S1, ADDR_MISSED_S2, ADDR_S1_SCALE, ADDR_S1_SCALE + 63,
-                    ADDR_S2_SCALE, ADDR_S2_SCALE + 63):
+                    ADDR_S1_SCALE, ADDR_S1_SCALE + 63, ADDR_S2_SCALE, ADDR_S2_SCALE + 63):
         case.read(address)
 
     # traffic with gaps, full scale and junk in invalid cycles
@@ -476,25 +419,9 @@ def case_peak_dense():
     while cycle < last:
         case.bump(cycle, case.rnd.uniform(0.6, 0.95))
         cycle += case.rnd.randint(18, 40)
-
-    # both counts after every strobe, and refused writes to them in mid-window
-    for strobe in range(start + 300, last + 600, 300):
-        case.strobe(strobe)
-    for strobe in range(start, last + 600, 300):
-        case.at(strobe + 40)
-        case.read_missed()
-        if strobe == start + 600:
-            case.write(ADDR_MISSED_S1, 0)
-            case.write(ADDR_MISSED_S2, 0xFFFFFFFF)
-            case.read_missed()
     case.extend(last + 400 + LATENCY + 20)
     simulation = case.simulate()
 
-    counts = missed_reads(case)
-    expect(counts[0] == (0, 0), case, "peaks counted in bypass: %s" % (counts[0],))
-    for stage in (0, 1):
-        expect(sum(1 for pair in counts if pair[stage] > 0) >= 3, case,
-               "stage %d counts %s" % (stage + 1, [pair[stage] for pair in counts]))
     for stage in (0, 1):
         made = sorted(allocated(simulation, stage))
         used = list(allocated(simulation, stage).values())
@@ -608,17 +535,13 @@ def case_modes():
     case.write(ADDR_CTRL, 0x0)
     case.strobe(disable)
 
-    # held: stage two passes, stage one cancels, and stage one misses the end of a burst
+    # held: stage two passes, stage one cancels
     spikes += [(disable + 200, small), (disable + 260, large)]
-    burst = [disable + 400 + 4 * number for number in range(CPGS_PER_STAGE + 2)]
-    spikes += [(cycle, large) for cycle in burst]
 
     # re-enabled with a peak just inside and one just outside the refill
     enable = disable + 700
     case.at(disable + 30)
     case.write(ADDR_CTRL, 0x2)
-    case.at(disable + 100)
-    case.read_missed()
     case.strobe(enable)
     active = enable + SETTLE
     peak_c = active - 2 - STAGE2_DELAY
@@ -632,16 +555,12 @@ def case_modes():
     spikes += [(peak_f, large), (peak_g, small), (bypass + 200, large)]
     case.at(enable + 30)
     case.write(ADDR_CTRL, 0x3)
-    case.at(enable + 100)
-    case.read_missed()
     case.strobe(bypass)
 
     # bypass left just before a peak
     leave = bypass + 600
     case.at(bypass + 30)
     case.write(ADDR_CTRL, 0x2)
-    case.at(bypass + 100)
-    case.read_missed()
     case.strobe(leave)
     active_again = leave + SETTLE
     peak_h = active_again - 1 - STAGE1_DELAY
@@ -651,18 +570,15 @@ def case_modes():
     # A broadcast kernel write is followed by the strobe that ends bypass at each distance from
     # 1 to 14 cycles, one past the earliest and the latest landing, so that one write lands in
     # the strobe cycle itself. Every CPG then takes a peak. The attempts are 2000 cycles apart,
-    # a whole number of clk_cfg periods at the default clock periods, so the write lands at the
-    # same distance in each. It rewrites the tap's present value, so the output does not depend
-    # on whether it is refused, and its answer is swept.
+    # a whole number of clk_cfg periods, so the write lands at the same distance in each. It
+    # rewrites the tap's present value, so the output does not depend on whether it is refused,
+    # and its answer is not compared.
     tap = 200
     expect(all(tap not in cpg_taps(0, cpg, KERNEL_GSM) for cpg in range(CPGS_PER_STAGE)), case,
            "tap %d differs between CPGs" % tap)
     case.at(active_again + 100)
     case.write(ADDR_CTRL, 0x3)
-    case.read_missed()
     case.strobe(active_again + 700)
-    case.at(active_again + 800)
-    case.read_missed()
     attempt = active_again + 1000
     swept = []
     for distance in range(1, 15):
@@ -670,7 +586,7 @@ def case_modes():
         case.write(ADDR_CTRL, 0x2)
         case.at(attempt + 100)
         case.write(kernel_address(0, BROADCAST_CPG, KERNEL_GSM, tap),
-                   pack_tap(*BASE_KERNELS[KERNEL_GSM][tap]), swept=True)
+                   pack_tap(*BASE_KERNELS[KERNEL_GSM][tap]), compared=False)
         strobe = attempt + 100 + distance
         case.strobe(strobe)
         peaks = [strobe + 20 + 4 * number for number in range(CPGS_PER_STAGE)]
@@ -701,13 +617,6 @@ def case_modes():
     for peaks in swept:
         used = sorted(first.get(stage_one_sample(cycle), -1) for cycle in peaks)
         expect(used == list(range(CPGS_PER_STAGE)), case, "peaks after bypass took CPGs %s" % used)
-
-    # windows with both stages active, stage two disabled, both active, bypass, and after bypass
-    counts = missed_reads(case)
-    expect(counts[1][0] > 0 and counts[1][1] == 0, case, "counts with stage two disabled: %s" % (counts[1],))
-    expect(counts[3] == (0, 0), case, "counts in bypass: %s" % (counts[3],))
-    refusals = {error for error, _ in case.sweep}
-    expect(refusals == {False, True}, case, "swept kernel writes all %s" % refusals)
     return case
 
 
@@ -725,11 +634,10 @@ def case_cfg_port():
     case.read(ADDR_STATUS)
 
     # read-only and unmapped
-    for address in (ADDR_ID, ADDR_STATUS, ADDR_ENERGY_G, ADDR_ENERGY_L, ADDR_SPLIT,
-                    ADDR_MISSED_S1, ADDR_MISSED_S2):
+    for address in (ADDR_ID, ADDR_STATUS, ADDR_ENERGY_G, ADDR_ENERGY_L, ADDR_SPLIT):
         case.write(address, 0xFFFFFFFF)
         case.read(address)
-    for address in (0x0003, 0x0007, 0x000B, 0x000F, 0x0017, 0x00FF, 0x0180, 0x7FFF,
+    for address in (0x0003, 0x0007, 0x000B, 0x000F, 0x0015, 0x00FF, 0x0180, 0x7FFF,
                     0xA000, 0xC000, 0xFFFF):
         case.write(address, 0x5A5A5A5A)
         case.read(address)
@@ -812,48 +720,30 @@ def case_resets():
                 case.read(kernel_address(stage, cpg, KERNEL_LTE, 5 + cpg))
         case.read(kernel_address(0, 2, KERNEL_GSM, CENTRE_TAP))
 
-    # every third peak has a second one inside the guard distance, which stage one misses
     def traffic(first, last):
         case.noise(first, last, rms=0.08)
         cycle = first + 40
-        number = 0
         while cycle < last - 40:
             case.spike(cycle, case.rnd.uniform(0.6, 0.9))
-            if number % 3 == 2:
-                case.spike(cycle + 2, 0.95)
             cycle += case.rnd.randint(30, 90)
-            number += 1
 
     configure()
     start = case.finish() + 250
     case.strobe(start)
 
-    # core reset alone, in mid-window and mid-traffic, then an access at once
-    window = start + 400
-    case.strobe(window)
-    case.at(window + 40)
-    case.read_missed()
+    # core reset alone, mid-traffic, then an access at once
     hit = start + 700
     traffic(start - 300, hit + 300)
     case.at(hit)
     case.core_reset()
-    case.read_missed()
     case.read(ADDR_CTRL)
     case.read(ADDR_STATUS)
     case.read(ADDR_BUDGET_L)
     case.read(ADDR_S1_SCALE + 3)
     check_kept()
     configure()
-
-    # the first strobe after the reset copies what was counted since, and ends bypass
     restart = case.finish() + 250
     case.strobe(restart)
-    case.at(restart + 40)
-    case.read_missed()
-    closing = restart + 450
-    case.strobe(closing)
-    case.at(closing + 40)
-    case.read_missed()
 
     # cfg reset alone, the stream carries on
     hit = restart + 700
@@ -870,16 +760,10 @@ def case_resets():
     case.cfg_reset()
     case.read(ADDR_CTRL)
     case.read(ADDR_S1_THRESHOLD)
-    case.read_missed()
     check_kept()
     case.extend(max(hit + 900, case.finish()) + LATENCY + 40)
     simulation = case.simulate()
     expect(allocated(simulation, 0), case, "no allocation before the resets")
-    counts = missed_reads(case)
-    expect(counts[0][0] > 0 and counts[1:3] == [(0, 0)] * 2 and counts[3][0] > 0 and counts[4] == (0, 0),
-           case, "counts around the core resets: %s" % counts)
-    first_reset = landings(case.ops, "nominal")[1][0][0]
-    expect(sum(simulation.missed[0][window:first_reset]) > 0, case, "no count in progress at the core reset")
     return case
 
 
@@ -1079,110 +963,6 @@ def case_workload():
     return case
 
 
-def case_missed():
-    # both budgets are zero, so every peak is missed and the counts follow the spikes alone
-    case = Case("missed", seed=12, dont_care=True, strobe_hits=2)
-
-    def configure():
-        for stage in (0, 1):
-            case.settings(stage)
-        case.write(ADDR_BUDGET_G, 0)
-        case.write(ADDR_BUDGET_L, 0)
-        case.write(ADDR_CTRL, 0x2)
-
-    configure()
-    start = case.finish() + 250
-    case.strobe(start)
-    spikes = []
-
-    def flags(stage, cycles):
-        spikes.extend(cycle - MISSED_FLAG[stage] for cycle in cycles)
-
-    # flags two cycles before and in the strobe's cycle, then one cycle before and after
-    edges = [start + 400, start + 800]
-    for stage in (0, 1):
-        flags(stage, [edges[0] - 2, edges[0], edges[1] - 1, edges[1] + 1])
-    for strobe in edges + [start + 1200]:
-        case.strobe(strobe)
-        case.at(strobe + 40)
-        case.read_missed()
-
-    # a core reset with both counts and both snapshots nonzero, and an access at once, then the
-    # first strobe after the reset copies nothing
-    spikes.extend(start + 1250 + 10 * number for number in range(4))
-    case.at(start + 1500)
-    case.core_reset()
-    case.read_missed()
-    configure()
-    restart = case.finish() + 250
-    case.strobe(restart)
-    case.at(restart + 40)
-    case.read_missed()
-
-    # A run of four strobes in consecutive cycles w to w + 3, with flags in w and w + 2 only, so
-    # that a read performed in any of them returns a value other than the new snapshot. A read
-    # started 6 cycles before w is performed in one of them at every clock phase of the default
-    # periods, and the other distances cover other core periods. The window before each run
-    # holds 2 to 4 extra peaks.
-    previous = restart
-    runs = []
-    for stage in (0, 1):
-        for distance in range(4, 10):
-            strobe = previous + 400
-            extra = 2 + len(runs) % 3
-            spikes.extend(previous + 20 + 10 * number for number in range(extra))
-            flags(stage, [strobe, strobe + 2])
-            for offset in range(4):
-                case.strobe(strobe + offset)
-            case.at(strobe - distance)
-            case.read((ADDR_MISSED_S1, ADDR_MISSED_S2)[stage], swept=True)
-            runs.append((strobe, distance))
-            previous = strobe
-    spikes.extend(previous + 20 + 10 * number for number in range(3))
-
-    # a window of more peaks than the counts hold, one every second cycle, and the one after
-    long_start = previous + 400
-    long_end = long_start + 2 * MISSED_LIMIT + 1400
-    case.noise(start - 300, long_start + 10)
-    case.strobe(long_start)
-    case.at(long_start + 40)
-    case.read_missed()
-    case.at(long_start + 60000)
-    case.read_missed()
-    high = sample_word(polar(0.8, 0.3))
-    low = sample_word(polar(0.1, 0.3))
-    for cycle in range(long_start + 10, long_end + 50):
-        case.put(cycle, high if (cycle - long_start) % 2 == 0 else low)
-    case.noise(long_end + 50, long_end + 1000)
-    for strobe in (long_end, long_end + 400):
-        case.strobe(strobe)
-        case.at(strobe + 40)
-        case.read_missed()
-
-    for cycle in spikes:
-        case.spike(cycle, 0.8)
-    case.extend(long_end + 1000 + LATENCY + 20)
-    simulation = case.simulate()
-
-    expect(not allocated(simulation, 0) and not allocated(simulation, 1), case, "a peak was allocated")
-    counts = missed_reads(case)
-    reset = landings(case.ops, "nominal")[1][0][0]
-    lost = [sum(flags[start + 1200:reset]) for flags in simulation.missed]
-    expect(min(counts[2]) > 0 and min(lost) > 0 and counts[3:5] == [(0, 0)] * 2, case,
-           "counts %s around the core reset, %s lost" % (counts[2:5], lost))
-    expect(counts[-2] == (MISSED_LIMIT, MISSED_LIMIT), case, "long window counted %s" % (counts[-2],))
-    expect(max(counts[-1]) < 1000, case, "count after saturation %s" % (counts[-1],))
-
-    # the answer in each strobe cycle of a run differs from the snapshot that the strobe takes
-    for number, (strobe, distance) in enumerate(runs):
-        size = len(SWEEP_CYCLES)
-        table = dict(zip(SWEEP_CYCLES, case.sweep[number * size:(number + 1) * size]))
-        values = [table[offset][1] for offset in range(distance, distance + 5)]
-        expect(all(old != new for old, new in zip(values, values[1:])), case,
-               "run at cycle %d reads %s" % (strobe, values))
-    return case
-
-
 def allocator_vectors(peak_dense):
     rnd = random.Random(11)
     lines = []
@@ -1260,23 +1040,16 @@ def allocator_vectors(peak_dense):
     allocator = Allocator(CPGS_PER_STAGE)
     words = []
     decisions = []
-    flags = []
     for active, exhausted, valid, mag, following, guard in lines:
         word = (int(active) | int(exhausted) << 1 | int(valid) << 2 | (mag & 0xFFFFF) << 3
                 | (following & 0xFFFFF) << 23 | (guard & 0xFF) << 43
-                | int(allocator.alloc) << 51 | (allocator.onehot & 0x1F) << 52
-                | int(allocator.missed) << 57)
+                | int(allocator.alloc) << 51 | (allocator.onehot & 0x1F) << 52)
         words.append(word)
-        flags.append(allocator.missed)
         decisions.append(allocator.clock(active, exhausted, valid, mag, following, guard))
 
     replay = decisions[trace_start:trace_start + last - first]
     if replay != list(simulation.decisions[0][first:last]):
         raise ValueError("allocator replay differs from the peak-dense stage one")
-    if flags[trace_start:trace_start + last - first] != list(simulation.missed[0][first:last]):
-        raise ValueError("allocator replay misses other peaks than the peak-dense stage one")
-    if flags.count(True) < 100:
-        raise ValueError("allocator vectors miss only %d peaks" % flags.count(True))
 
     folder = os.path.join(CASES, "allocator")
     os.makedirs(folder, exist_ok=True)
@@ -1435,10 +1208,10 @@ README = """Test vectors
 The files in the case folders are generated by model/gen_cases.py from the
 reference model model/cfr_model.py, and must not be edited by hand. The other
 files here are written by hand as bad inputs that the project's own checks
-must reject: the planted fault in faults/, and the check_*, equiv_*, views_*
-and release_* inputs of the floorplan, latency, reset, scan, grid-current,
-equivalence, views and release-layout checks. To rebuild every case after a
-change of the model or the generator, run this from the
+must reject: the planted fault in faults/, and the check_* and equiv_* inputs
+of the floorplan, latency, reset, scan, grid-current and equivalence checks.
+To rebuild
+every case after a change of the model or the generator, run this from the
 repository root::
 
     python3 model/gen_cases.py
@@ -1448,10 +1221,9 @@ A single case can be rebuilt by naming it, for example
 files are the same on every run.
 
 Each top-level case folder contains ``meta.hex``, ``stim.hex``, ``expect.hex``
-and ``host.hex`` in the format that the testbench reads, and ``sweep.hex`` when
-the case has swept accesses (see below). The allocator folder contains
-``meta.hex`` and ``alloc.hex`` for the allocator unit testbench, and the
-budget_unit folder contains ``meta.hex`` and ``budget.hex`` for the budget
+and ``host.hex`` in the format that the testbench reads. The allocator folder
+contains ``meta.hex`` and ``alloc.hex`` for the allocator unit testbench, and
+the budget_unit folder contains ``meta.hex`` and ``budget.hex`` for the budget
 tracker unit testbench. The budget_unit vectors come from the model's
 ``BudgetTracker`` alone, driven with budget writes and charges at exact
 cycles. The layout of each word is given below.
@@ -1461,9 +1233,6 @@ file           bits         content
 =============  ===========  =====================================================
 meta.hex       line 0       number of stimulus cycles N
 meta.hex       line 1       number of host operations H (top-level cases)
-meta.hex       line 2       number of lines S of ``sweep.hex`` (top-level cases)
-meta.hex       line 3       least number of swept accesses performed in a strobe
-                            cycle (top-level cases)
 stim.hex       33           ``win_strobe``
 stim.hex       32           ``s_axis_tvalid``
 stim.hex       31:0         ``s_axis_tdata``
@@ -1472,15 +1241,11 @@ expect.hex     32           ``m_axis_tvalid``
 expect.hex     31:0         ``m_axis_tdata``
 host.hex       127:104      start cycle
 host.hex       103:100      operation (1 write, 2 read, 3 core reset, 4 cfg reset)
-host.hex       97           1 when the access is swept
+host.hex       97           1 when the answer is not compared
 host.hex       96           expected ``cfg_err``
 host.hex       95:80        ``cfg_addr``
 host.hex       79:48        ``cfg_wdata``, or the reset length in ns
 host.hex       47:16        expected ``cfg_rdata`` of a read
-sweep.hex      72:57        host operation, numbered from 0
-sweep.hex      56:33        cycle in which the access is performed
-sweep.hex      32           expected ``cfg_err``
-sweep.hex      31:0         expected ``cfg_rdata`` of a read
 alloc.hex      0            ``stage_active``
 alloc.hex      1            ``budget_exhausted``
 alloc.hex      2            ``cand_valid``
@@ -1489,7 +1254,6 @@ alloc.hex      42:23        ``next_mag2``
 alloc.hex      50:43        ``guard``
 alloc.hex      51           expected ``alloc``
 alloc.hex      56:52        expected ``alloc_onehot``
-alloc.hex      57           expected ``missed``
 budget.hex     0            ``strobe``
 budget.hex     1            ``budget_write``
 budget.hex     33:2         ``budget_g_shadow``
@@ -1522,36 +1286,18 @@ tracker's divider phase counts from that edge.
 The generator simulates each case three times, with the host operations
 landing as early, as typically and as late as the control port allows (a
 register access taking 7 to 12 clk_cfg cycles and a kernel access 8 to 13). It
-stops when the answer of an access that is not swept depends on the landing
-cycle, and marks an output cycle as not compared only where a core reset makes
-it depend on the landing cycle. Writes are placed so that each one takes effect
-at a known strobe.
+stops when a read result depends on the landing cycle, and marks an output
+cycle as not compared only where a core reset makes it depend on the landing
+cycle. Writes are placed so that each one takes effect at a known strobe.
 
-A swept access is placed where its answer depends on its landing cycle. Its
-line in ``host.hex`` carries no answer. Instead ``sweep.hex`` gives the
-model's answer for each cycle from 1 to 20 after its start, and the testbench
-takes the line of the cycle in which the access was performed. The answers are
-probes of the model, taken in those cycles without the access's effect, and
-they must agree in all three profiles. A swept access starts at least 40
-cycles after the access before it has completed in the late profile, so that it
-finds the control port idle.
-
-The modes case ends bypass with a strobe at each distance from 1 to 14 cycles
-after a swept kernel write starts. The write rewrites a tap with its present
-value, so the output is the same whether it is refused or not. The attempts lie
-2000 cycles apart, a whole number of clk_cfg periods at the default clock
-periods, so at those periods every write is performed at the same distance from
-its start and one of them in the strobe cycle.
-
-The missed case sets both budgets to zero, so every peak is missed and the
-counts follow its spikes. It reads MISSED_S1 and MISSED_S2 swept, 4 to 9 cycles
-before a run of four strobes in consecutive cycles w to w + 3, with missed
-flags in cycles w and w + 2 only. Each of these strobes then takes a snapshot
-that differs from the one before it. At the default core period a read started
-6 cycles before w is performed inside the run at every clock phase, and the
-case's ``meta.hex`` asks for two such reads. Its long window of 132,470 cycles
-has a peak in every second cycle, so each count reaches 65,535 well before the
-window closes.
+The one exception is the modes case, which ends bypass with a strobe at each
+distance from 1 to 14 cycles after a kernel write starts, so that one write
+lands in the strobe cycle itself. Whether each of these writes is refused
+depends on its landing cycle, so its answer is not compared, but it rewrites a
+tap with its present value and the output is the same either way. The attempts
+lie 2000 cycles apart, which is a whole number of clk_cfg periods at the
+default clock periods, so every write lands at the same distance from its
+start.
 """
 
 
@@ -1566,7 +1312,6 @@ CASE_BUILDERS = {
     "budget": case_budget,
     "saturation": case_saturation,
     "workload": case_workload,
-    "missed": case_missed,
 }
 
 

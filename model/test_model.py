@@ -4,12 +4,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cfr_model import (  # noqa: E402
-    ADDR_BUDGET_G, ADDR_BUDGET_L, ADDR_CTRL, ADDR_ID, ADDR_KERNEL, ADDR_MISSED_S1,
-    ADDR_MISSED_S2, ADDR_S1_SCALE, ADDR_S1_SHIFT, ADDR_S1_THRESHOLD, ADDR_S2_THRESHOLD,
-    Allocator, BROADCAST_CPG, BudgetTracker, CPGS_PER_STAGE, CENTRE_TAP, LATENCY,
-    MISSED_LIMIT, RegisterFile, Simulation, TAPS, cancellation_errors, error_energy,
-    magnitude2, pack_sample, pack_tap, round_shift, saturate, scale_entry, split_error,
-    split_ratio,
+    ADDR_CTRL, ADDR_KERNEL, ADDR_S1_SCALE, ADDR_S1_SHIFT, ADDR_S1_THRESHOLD, Allocator,
+    BROADCAST_CPG, BudgetTracker, CPGS_PER_STAGE, CENTRE_TAP, LATENCY, Simulation, TAPS,
+    cancellation_errors, error_energy, magnitude2, pack_sample, pack_tap, round_shift,
+    saturate, scale_entry, split_error, split_ratio,
 )
 
 THRESHOLD = 0x10000
@@ -194,119 +192,3 @@ def test_kernel_write_in_the_strobe_cycle_that_ends_bypass():
         assert simulation.results[1] == (refused, 0)
         written = simulation.block.stages[0].cpg[0].kernel[5][0]
         assert written == (None if refused else (7, 9))
-
-
-def test_refill_after_inactive_counts_no_missed_peak():
-    allocator = Allocator()
-    allocator.clock(False, False, False, 0, 0, 0)
-    missed = []
-    for _ in range(6):
-        allocator.clock(True, True, True, 300000, 200000, 0)
-        missed.append(allocator.missed)
-    assert missed == [False, False, False, False, True, True]
-
-
-def test_missed_reasons():
-    # budgets exhausted, no CPG free, and the guard
-    allocator = Allocator()
-    for _ in range(5):
-        allocator.clock(True, False, False, 0, 0, 0)
-    allocator.clock(True, True, True, 300000, 200000, 0)
-    assert allocator.missed and not allocator.alloc
-
-    allocator = Allocator()
-    peaks = {10 + 2 * number for number in range(CPGS_PER_STAGE + 1)}
-    missed = []
-    for cycle in range(30):
-        allocator.clock(True, False, cycle in peaks, 300000, 200000, 0)
-        if allocator.missed:
-            missed.append(cycle)
-    assert missed == [max(peaks)]
-
-    allocator = Allocator()
-    missed = []
-    for cycle in range(30):
-        allocator.clock(True, False, cycle in (10, 14, 20), 300000, 200000, 8)
-        if allocator.missed:
-            missed.append(cycle)
-    assert missed == [14]
-
-
-def test_missed_count_saturates():
-    registers = RegisterFile()
-    for _ in range(MISSED_LIMIT + 100):
-        registers.clock(False, (True, False))
-    assert registers.missed_count == [MISSED_LIMIT, 0]
-    registers.clock(True, (True, True))
-    assert registers.missed == [MISSED_LIMIT, 0]
-    assert registers.missed_count == [1, 1]
-    registers.clock(True, (False, False))
-    assert registers.missed == [1, 1]
-
-
-STROBE = 40
-ACTIVE = STROBE + 3
-
-
-def missed_run(spikes, strobes, ctrl=0x2, resets=(), reads=(), probes=(), cycles=700):
-    """Every peak is missed, because both budgets are zero."""
-    accesses = [(2, True, ADDR_S1_THRESHOLD, THRESHOLD), (3, True, ADDR_S2_THRESHOLD, THRESHOLD),
-                (4, True, ADDR_BUDGET_G, 0), (5, True, ADDR_BUDGET_L, 0), (6, True, ADDR_CTRL, ctrl)]
-    accesses += [(cycle, False, address, 0) for cycle, address in reads]
-    stim = [0] * cycles
-    for cycle in range(cycles):
-        stim[cycle] = 1 << 32 | pack_sample(1000, -500)
-    for cycle in spikes:
-        stim[cycle] = 1 << 32 | pack_sample(25000, -20000)
-    for cycle in (STROBE,) + tuple(strobes):
-        stim[cycle] |= 1 << 33
-    probes = [(cycle, False, address, 0) for cycle, address in probes]
-    simulation = Simulation(stim, accesses, resets, probes=probes).run()
-    return simulation, simulation.results[5:]
-
-
-def test_missed_flag_in_strobe_cycle_counts_to_new_window():
-    # stage one holds the flag of block input t in cycle t + 6, stage two in cycle t + 153, so
-    # stage one also counts stage two's spikes in the window before
-    strobe = 300
-    spikes = [strobe - 6 - 2, strobe - 6, strobe - 153 - 2, strobe - 153]
-    probes = [(strobe + offset, address) for offset in (-1, 0, 1) for address in (ADDR_MISSED_S1, ADDR_MISSED_S2)]
-    simulation, results = missed_run(spikes, [250, strobe, 400], reads=[(420, ADDR_MISSED_S1), (421, ADDR_MISSED_S2)],
-                                     probes=probes)
-    assert [value for _, value in simulation.probe_results] == [2, 0, 2, 0, 1, 1]
-    assert results == [(False, 1), (False, 1)]
-
-
-def test_missed_bypass_and_stage_two_disabled():
-    spikes = [200, 220, 240]
-    reads = [(520, ADDR_MISSED_S1), (530, ADDR_MISSED_S2)]
-    _, bypass = missed_run(spikes, [500], ctrl=0x3, reads=reads)
-    assert bypass == [(False, 0), (False, 0)]
-    _, disabled = missed_run(spikes, [500], ctrl=0x0, reads=reads)
-    assert disabled == [(False, 3), (False, 0)]
-    _, enabled = missed_run(spikes, [500], ctrl=0x2, reads=reads)
-    assert enabled == [(False, 3), (False, 3)]
-
-
-def test_missed_peaks_during_refill_not_counted():
-    # the first decision that counts is made in cycle ACTIVE + 4, for input ACTIVE - 1
-    for spikes, count in (([ACTIVE - 2, ACTIVE, ACTIVE + 2], 2), ([ACTIVE - 1], 1)):
-        _, results = missed_run(spikes, [500], reads=[(520, ADDR_MISSED_S1)])
-        assert results == [(False, count)], spikes
-
-
-def test_missed_cleared_by_core_reset():
-    # the window in progress at the reset is lost
-    spikes = [100, 120, 140, 300, 320]
-    reads = [(260, ADDR_MISSED_S1), (361, ADDR_MISSED_S1), (362, ADDR_MISSED_S2), (560, ADDR_MISSED_S1)]
-    _, results = missed_run(spikes, [250, 500], resets=[(330, 340)], reads=reads)
-    assert results == [(False, 3), (False, 0), (False, 0), (False, 0)]
-
-
-def test_missed_registers_read_only():
-    simulation, _ = missed_run([100, 120], [250])
-    block = simulation.block
-    assert block.access(True, ADDR_MISSED_S1, 0x1234) == (True, 0)
-    assert block.access(True, ADDR_MISSED_S2, 0x1234) == (True, 0)
-    assert block.probe(False, ADDR_MISSED_S1) == (False, 2)
-    assert block.access(False, ADDR_ID) == (False, 0xCF520205)

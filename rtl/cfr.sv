@@ -97,8 +97,6 @@ module cfr #(
   logic        stage2_energy_valid;
   logic [15:0] stage2_energy_g;
   logic [15:0] stage2_energy_l;
-  logic        stage1_missed;
-  logic        stage2_missed;
 
   // resets
   cfr_reset_sync #(
@@ -176,8 +174,6 @@ module cfr #(
     .energy_g          (energy_g),
     .energy_l          (energy_l),
     .split             (split),
-    .stage1_missed     (stage1_missed),
-    .stage2_missed     (stage2_missed),
     .host_valid        (host_valid),
     .host_we           (host_we),
     .host_addr         (host_addr),
@@ -264,7 +260,6 @@ module cfr #(
     .energy_valid     (stage1_energy_valid),
     .energy_g         (stage1_energy_g),
     .energy_l         (stage1_energy_l),
-    .missed           (stage1_missed),
     .host_valid       (host_valid[0]),
     .host_we          (host_we),
     .host_addr        (host_addr),
@@ -294,7 +289,6 @@ module cfr #(
     .energy_valid     (stage2_energy_valid),
     .energy_g         (stage2_energy_g),
     .energy_l         (stage2_energy_l),
-    .missed           (stage2_missed),
     .host_valid       (host_valid[1]),
     .host_we          (host_we),
     .host_addr        (host_addr),

@@ -10,8 +10,7 @@ module cfr_allocator #(
   input  logic [19:0]               next_mag2,
   input  logic [7:0]                guard,
   output logic                      alloc,
-  output logic [CPGS_PER_STAGE-1:0] alloc_onehot,
-  output logic                      missed
+  output logic [CPGS_PER_STAGE-1:0] alloc_onehot
 );
 
   logic [3:0]                active_history;
@@ -23,7 +22,6 @@ module cfr_allocator #(
   logic                      enabled;
   logic                      spaced;
   logic                      grant;
-  logic                      counted;
 
   // decision
   always_comb begin
@@ -37,9 +35,6 @@ module cfr_allocator #(
   assign enabled = stage_active && (&active_history) && !budget_exhausted;
   assign spaced = distance >= guard;
   assign grant = peak && enabled && spaced && (|free);
-
-  // a peak counts as missed only once the detector has refilled, as for allocation
-  assign counted = peak && stage_active && (&active_history) && !grant;
 
   // activity of cycles p-1 to p+2
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,11 +78,9 @@ module cfr_allocator #(
     if (!rst_n) begin
       alloc <= 1'b0;
       alloc_onehot <= '0;
-      missed <= 1'b0;
     end else begin
       alloc <= grant;
       alloc_onehot <= grant ? choice : '0;
-      missed <= counted;
     end
   end
 

@@ -32,8 +32,6 @@ module cfr_regs #(
   input  logic [31:0] energy_g,
   input  logic [31:0] energy_l,
   input  logic [12:0] split,
-  input  logic        stage1_missed,
-  input  logic        stage2_missed,
 
   output logic [1:0]  host_valid,
   output logic        host_we,
@@ -58,10 +56,8 @@ module cfr_regs #(
   localparam logic [15:0] ADDR_ENERGY_G = 16'h0012;
   localparam logic [15:0] ADDR_ENERGY_L = 16'h0013;
   localparam logic [15:0] ADDR_SPLIT = 16'h0014;
-  localparam logic [15:0] ADDR_MISSED_S1 = 16'h0015;
-  localparam logic [15:0] ADDR_MISSED_S2 = 16'h0016;
 
-  localparam logic [31:0] ID_VALUE = {16'hCF52, 8'h02, 8'(CPGS_PER_STAGE)};
+  localparam logic [31:0] ID_VALUE = {16'hCF52, 8'h01, 8'(CPGS_PER_STAGE)};
   localparam logic [2:0] CPG_BROADCAST = 3'd7;
 
   typedef enum logic [1:0] {
@@ -102,11 +98,6 @@ module cfr_regs #(
   logic [19:0] stage2_threshold_q;
   logic [3:0]  stage2_shift_q;
   logic [7:0]  stage2_guard_q;
-
-  logic [15:0] stage1_missed_count_q;
-  logic [15:0] stage2_missed_count_q;
-  logic [15:0] stage1_missed_q;
-  logic [15:0] stage2_missed_q;
 
   logic [1:0]  host_valid_q;
   logic        host_we_q;
@@ -174,14 +165,6 @@ module cfr_regs #(
       ADDR_SPLIT: begin
         register_read_only = 1'b1;
         register_value[12:0] = split;
-      end
-      ADDR_MISSED_S1: begin
-        register_read_only = 1'b1;
-        register_value[15:0] = stage1_missed_q;
-      end
-      ADDR_MISSED_S2: begin
-        register_read_only = 1'b1;
-        register_value[15:0] = stage2_missed_q;
       end
       default: register_hit = 1'b0;
     endcase
@@ -343,28 +326,6 @@ module cfr_regs #(
       stage2_threshold_q <= stage2_threshold_shadow_q;
       stage2_shift_q <= stage2_shift_shadow_q;
       stage2_guard_q <= stage2_guard_shadow_q;
-    end
-  end
-
-  // uncancelled peaks of each stage, counted per window
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_missed_count_q <= '0;
-      stage2_missed_count_q <= '0;
-      stage1_missed_q <= '0;
-      stage2_missed_q <= '0;
-    end else if (strobe) begin
-      stage1_missed_count_q <= 16'(stage1_missed);
-      stage2_missed_count_q <= 16'(stage2_missed);
-      stage1_missed_q <= stage1_missed_count_q;
-      stage2_missed_q <= stage2_missed_count_q;
-    end else begin
-      if (stage1_missed && !(&stage1_missed_count_q)) begin
-        stage1_missed_count_q <= stage1_missed_count_q + 16'd1;
-      end
-      if (stage2_missed && !(&stage2_missed_count_q)) begin
-        stage2_missed_count_q <= stage2_missed_count_q + 16'd1;
-      end
     end
   end
 

@@ -19,7 +19,6 @@ module cfr_stage #(
   output logic        energy_valid,
   output logic [15:0] energy_g,
   output logic [15:0] energy_l,
-  output logic        missed,
   input  logic        host_valid,
   input  logic        host_we,
   input  logic [12:0] host_addr,
@@ -180,8 +179,7 @@ module cfr_stage #(
     .next_mag2        (next_mag2),
     .guard            (guard_delay[1]),
     .alloc            (alloc),
-    .alloc_onehot     (alloc_onehot),
-    .missed           (missed)
+    .alloc_onehot     (alloc_onehot)
   );
 
   // broadcast registers

@@ -17,10 +17,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a bench")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--tree", default=".", type=Path, help="tree that holds rtl/ and tests/, such as a patched copy")
     args = parser.parse_args()
 
     rtl = json.load(open("design.json"))["files"]
-    sources = rtl + ["tests/tb/cfr_tb_host.sv", "tests/tb/cfr_latency_tb.sv"]
+    sources = [str(args.tree / name) for name in rtl + ["tests/tb/cfr_tb_host.sv", "tests/tb/cfr_latency_tb.sv"]]
 
     failed = False
     latencies = set()

@@ -395,6 +395,7 @@ def main():
         registers.append(entry)
 
     gates, leaves = new.cone(cone_nets)
+    released_gates, _ = old.cone([old.inputs(name)["D"] for name in sorted(in_scope)])
     leaf_map = {}
     for net in leaves:
         kind = new.leaf(net)
@@ -423,6 +424,7 @@ def main():
         f"registers in the scope               {len(in_scope)}",
         f"of which differ on random patterns   {len(differing)}",
         f"gates in the patch cones             {len(cells)}",
+        f"released gates in the scope's cones  {len(released_gates)}",
         f"leaf nets of the cones               {len(leaves)} "
         f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})",
         f"random patterns compared a pin       {PATTERNS}",

@@ -38,7 +38,7 @@ def main():
         sys.exit(f"frozen_except: {args.changes} lists no removed cells, new flops or clock buffers")
 
     block = [BEGIN, "except = ["]
-    block.append("  # released cells of the old read-data and read-error cones, removed because they drive nothing")
+    block.append("  # released cells that drive nothing once the patch is in")
     block += quoted(sorted(removed))
     block.append("  # the new flops, which join the clock tree as sinks")
     block += quoted(sorted(sinks), 2)

@@ -5,8 +5,8 @@ module cfr_allocator_tb;
   localparam int CPGS = 5;
   localparam int MAX_CYCLES = 1 << 18;
   localparam int REPORT_LIMIT = 10;
-  localparam string CASE_DIR = "tests/cases/allocator";
 
+  string case_dir;
   real period_ns;
   logic clk;
   logic rst_n;
@@ -19,14 +19,12 @@ module cfr_allocator_tb;
   logic [7:0] guard;
   logic alloc;
   logic [CPGS-1:0] alloc_onehot;
-  logic missed;
 
   logic [31:0] meta [2];
   logic [63:0] vectors [MAX_CYCLES];
   int cycles;
   int errors;
   int allocations;
-  int misses;
 
   cfr_allocator dut (
     .clk              (clk),
@@ -38,8 +36,7 @@ module cfr_allocator_tb;
     .next_mag2        (next_mag2),
     .guard            (guard),
     .alloc            (alloc),
-    .alloc_onehot     (alloc_onehot),
-    .missed           (missed)
+    .alloc_onehot     (alloc_onehot)
   );
 
   function automatic bit readable(string path);
@@ -85,14 +82,8 @@ module cfr_allocator_tb;
                        n, vectors[n][51], expected_onehot, alloc, got_onehot));
     if (alloc !== (|alloc_onehot) || $countones(alloc_onehot) > 1)
       report($sformatf("cycle %0d: alloc %0b does not agree with onehot %b", n, alloc, alloc_onehot));
-    if (missed !== vectors[n][57])
-      report($sformatf("cycle %0d: expected missed %0b, got %b", n, vectors[n][57], missed));
-    if (missed === 1'b1 && alloc === 1'b1)
-      report($sformatf("cycle %0d: a peak both allocated and missed", n));
     if (alloc === 1'b1)
       allocations++;
-    if (missed === 1'b1)
-      misses++;
   endtask
 
   initial begin
@@ -100,22 +91,22 @@ module cfr_allocator_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     errors = 0;
     allocations = 0;
-    misses = 0;
     clk = 1'b0;
     rst_n = 1'b0;
     drive('0);
 
-    if (!readable({CASE_DIR, "/meta.hex"}) || !readable({CASE_DIR, "/alloc.hex"}))
-      give_up($sformatf("%s/meta.hex or alloc.hex is missing", CASE_DIR));
-    $readmemh({CASE_DIR, "/meta.hex"}, meta);
+    case_dir = {cfr_tb_cases::cases_folder(), "allocator"};
+    if (!readable({case_dir, "/meta.hex"}) || !readable({case_dir, "/alloc.hex"}))
+      give_up($sformatf("%s/meta.hex or alloc.hex is missing", case_dir));
+    $readmemh({case_dir, "/meta.hex"}, meta);
     cycles = int'(meta[0]);
     if (cycles <= 0 || cycles > MAX_CYCLES)
       give_up($sformatf("meta.hex gives %0d cycles, outside 1 to %0d", cycles, MAX_CYCLES));
 
     // the last line must be overwritten by the file
     vectors[cycles - 1] = '1;
-    $readmemh({CASE_DIR, "/alloc.hex"}, vectors);
-    if (vectors[cycles - 1][63:58] !== 6'd0)
+    $readmemh({case_dir, "/alloc.hex"}, vectors);
+    if (vectors[cycles - 1][63:57] !== 7'd0)
       give_up($sformatf("alloc.hex has fewer than %0d lines", cycles));
 
     fork
@@ -138,9 +129,9 @@ module cfr_allocator_tb;
       drive(vectors[n]);
     end
 
-    $display("cfr_allocator_tb: %0d cycles, %0d allocations, %0d missed peaks, %0d errors", cycles, allocations, misses, errors);
-    if (allocations == 0 || misses == 0)
-      report("the vectors made no allocation or missed no peak");
+    $display("cfr_allocator_tb: %0d cycles, %0d allocations, %0d errors", cycles, allocations, errors);
+    if (allocations == 0)
+      report("the vectors made no allocation");
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -4,8 +4,8 @@ module cfr_budget_tb;
 
   localparam int MAX_CYCLES = 1 << 17;
   localparam int REPORT_LIMIT = 10;
-  localparam string CASE_DIR = "tests/cases/budget_unit";
 
+  string case_dir;
   real period_ns;
   logic clk;
   logic rst_n;
@@ -121,16 +121,17 @@ module cfr_budget_tb;
     rst_n = 1'b0;
     drive('0);
 
-    if (!readable({CASE_DIR, "/meta.hex"}) || !readable({CASE_DIR, "/budget.hex"}))
-      give_up($sformatf("%s/meta.hex or budget.hex is missing", CASE_DIR));
-    $readmemh({CASE_DIR, "/meta.hex"}, meta);
+    case_dir = {cfr_tb_cases::cases_folder(), "budget_unit"};
+    if (!readable({case_dir, "/meta.hex"}) || !readable({case_dir, "/budget.hex"}))
+      give_up($sformatf("%s/meta.hex or budget.hex is missing", case_dir));
+    $readmemh({case_dir, "/meta.hex"}, meta);
     cycles = int'(meta[0]);
     if (cycles <= 0 || cycles > MAX_CYCLES)
       give_up($sformatf("meta.hex gives %0d cycles, outside 1 to %0d", cycles, MAX_CYCLES));
 
     // the last line must be overwritten by the file
     vectors[cycles - 1] = '1;
-    $readmemh({CASE_DIR, "/budget.hex"}, vectors);
+    $readmemh({case_dir, "/budget.hex"}, vectors);
     if (vectors[cycles - 1][215:213] !== 3'd0)
       give_up($sformatf("budget.hex has fewer than %0d lines", cycles));
 

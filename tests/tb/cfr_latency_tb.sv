@@ -209,7 +209,7 @@ module cfr_latency_tb #(
     rst_cfg_n = 1'b1;
     repeat (8) @(negedge clk_core);
     checking = 1'b1;
-    read(ADDR_ID, {16'hCF52, 8'h02, 8'(CPGS_PER_STAGE)});
+    read(ADDR_ID, {16'hCF52, 8'h01, 8'(CPGS_PER_STAGE)});
 
     // tables and kernels, loaded in bypass
     for (int index = 0; index < 64; index++) begin

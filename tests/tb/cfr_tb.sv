@@ -5,23 +5,18 @@ module cfr_tb;
   localparam int LATENCY = 296;
   localparam int MAX_CYCLES = 1 << 18;
   localparam int MAX_OPS = 1 << 14;
-  localparam int MAX_SWEEP = 1 << 12;
   localparam int FIRST_CYCLE = -64;
   localparam int RELEASE_CYCLE = -24;
   localparam int HOST_GRACE_CYCLES = 4000;
   localparam int REPORT_LIMIT = 10;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_NS = 160.0;
-  localparam int SWEEP_IDLE_CYCLES = 8;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0001;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
   localparam logic [15:0] ADDR_S1_GUARD = 16'h0006;
   localparam logic [15:0] ADDR_SPLIT = 16'h0014;
-  localparam logic [15:0] ADDR_MISSED_S1 = 16'h0015;
-  localparam logic [15:0] ADDR_MISSED_S2 = 16'h0016;
-  localparam logic [23:0] ID_TOP = 24'hCF5202;
 
   localparam int SHADOWS = 9;
   localparam logic [15:0] SHADOW_ADDRESS [SHADOWS] = '{16'h0001, 16'h0004, 16'h0005, 16'h0006, 16'h0008,
@@ -111,22 +106,18 @@ module cfr_tb;
   string test_name;
   string case_dir;
 
-  logic [31:0] meta [4];
+  logic [31:0] meta [2];
   logic [35:0] stim [MAX_CYCLES];
   logic [35:0] expected [MAX_CYCLES];
   logic [127:0] host_ops [MAX_OPS];
-  logic [75:0] sweep_lines [MAX_SWEEP];
-  logic [32:0] sweep_answer [longint];
   int stim_cycles;
   int host_count;
-  int sweep_count;
-  int strobe_hits_wanted;
 
   int errors;
   int mismatches;
   int host_done;
-  int swept;
-  int swept_in_strobe;
+  int unchecked_accepted;
+  int unchecked_refused;
   bit traffic;
   bit strobe_request;
   logic [23:0] kernel_shadow [int];
@@ -140,35 +131,8 @@ module cfr_tb;
   int valid_outputs;
   bit reset_before_output;
 
-  realtime core_edge_time;
-  realtime take_time;
-  bit take_waiting;
-  bit request_seen;
-  int takes;
-  int take_cycle;
-
-  always @(posedge clk_core) begin
+  always @(posedge clk_core)
     cycle <= cycle + 1;
-    core_edge_time = $realtime;
-  end
-
-  // an idle front end takes a request at the first clk_cfg edge that sees it, and the access is
-  // performed two clk_core cycles after the first core edge behind that one, whatever the phase
-  always @(posedge clk_cfg) begin
-    if (cfg_req === 1'b1 && !request_seen) begin
-      take_time = $realtime;
-      take_waiting = 1;
-    end
-    request_seen = cfg_req === 1'b1;
-  end
-
-  always @(negedge clk_core) begin
-    if (take_waiting && core_edge_time > take_time) begin
-      take_cycle = cycle;
-      takes++;
-      take_waiting = 0;
-    end
-  end
 
   task automatic report(string text);
     errors++;
@@ -194,23 +158,16 @@ module cfr_tb;
   endtask
 
   task automatic load_case();
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {cfr_tb_cases::cases_folder(), test_name};
     if (!readable({case_dir, "/meta.hex"}) || !readable({case_dir, "/stim.hex"}) || !readable({case_dir, "/expect.hex"}))
       give_up($sformatf("%s lacks meta.hex, stim.hex or expect.hex", case_dir));
-    meta[3] = '1;
     $readmemh({case_dir, "/meta.hex"}, meta);
-    if (meta[3] === '1)
-      give_up("meta.hex has fewer than 4 lines");
     stim_cycles = int'(meta[0]);
     host_count = int'(meta[1]);
-    sweep_count = int'(meta[2]);
-    strobe_hits_wanted = int'(meta[3]);
     if (stim_cycles <= LATENCY || stim_cycles > MAX_CYCLES)
       give_up($sformatf("meta.hex gives %0d cycles, outside %0d to %0d", stim_cycles, LATENCY + 1, MAX_CYCLES));
     if (host_count < 0 || host_count > MAX_OPS)
       give_up($sformatf("meta.hex gives %0d host operations, more than %0d", host_count, MAX_OPS));
-    if (sweep_count < 0 || sweep_count > MAX_SWEEP)
-      give_up($sformatf("meta.hex gives %0d swept answers, more than %0d", sweep_count, MAX_SWEEP));
 
     // bits 35:34 are zero in every line, so a line left at all ones was not read
     stim[stim_cycles - 1] = '1;
@@ -228,47 +185,6 @@ module cfr_tb;
       if (host_ops[host_count - 1][15:0] !== 16'h0000)
         give_up($sformatf("host.hex has fewer than %0d lines", host_count));
     end
-
-    // answers of the swept accesses, by operation and cycle
-    if (sweep_count > 0) begin
-      if (!readable({case_dir, "/sweep.hex"}))
-        give_up($sformatf("%s lacks sweep.hex", case_dir));
-      sweep_lines[sweep_count - 1] = '1;
-      $readmemh({case_dir, "/sweep.hex"}, sweep_lines);
-      if (sweep_lines[sweep_count - 1][75:73] !== 3'b000)
-        give_up($sformatf("sweep.hex has fewer than %0d lines", sweep_count));
-      for (int i = 0; i < sweep_count; i++)
-        sweep_answer[sweep_key(int'(sweep_lines[i][72:57]), int'(sweep_lines[i][56:33]))] = sweep_lines[i][32:0];
-    end
-  endtask
-
-  function automatic longint sweep_key(int index, int perform);
-    return longint'(index) * 64'h100_0000 + longint'(perform);
-  endfunction
-
-  // a swept access against the model's answer for the cycle in which it was performed
-  task automatic check_swept(int index, int kind, logic [15:0] address, int takes_before,
-                             logic error, logic [31:0] read_data);
-    int perform;
-    logic [32:0] answer;
-
-    if (takes != takes_before + 1) begin
-      report($sformatf("host operation %0d to 0x%04h: %0d requests taken, not one", index, address, takes - takes_before));
-      return;
-    end
-    perform = take_cycle + 2;
-    swept++;
-    if (!sweep_answer.exists(sweep_key(index, perform))) begin
-      report($sformatf("host operation %0d to 0x%04h performed in cycle %0d, for which sweep.hex has no answer",
-                       index, address, perform));
-      return;
-    end
-    answer = sweep_answer[sweep_key(index, perform)];
-    if (perform >= 0 && perform < stim_cycles && stim[perform][33])
-      swept_in_strobe++;
-    if (error !== answer[32] || (kind == 2 && read_data !== answer[31:0]))
-      report($sformatf("host operation %0d, %s of 0x%04h performed in cycle %0d: expected cfg_err %0b data 0x%08h, got %b 0x%08h",
-                       index, kind == 1 ? "write" : "read", address, perform, answer[32], answer[31:0], error, read_data));
   endtask
 
   // stream driver and vector checker
@@ -354,8 +270,7 @@ module cfr_tb;
       logic [127:0] op;
       int start;
       int kind;
-      logic sweep;
-      int takes_before;
+      logic compared;
       logic expected_err;
       logic [15:0] address;
       logic [31:0] data;
@@ -366,34 +281,30 @@ module cfr_tb;
       op = host_ops[index];
       start = int'(op[127:104]);
       kind = int'(op[103:100]);
-      sweep = op[97];
+      compared = !op[97];
       expected_err = op[96];
       address = op[95:80];
       data = op[79:48];
       expected_rdata = op[47:16];
 
       wait (cycle >= start);
-
-      // a swept access must find the front end idle, so that it is taken at the first edge
-      if (sweep)
-        while ($realtime < host.ack_time + SWEEP_IDLE_CYCLES * CFG_PERIOD_NS)
-          @(posedge clk_cfg);
       @(posedge clk_cfg);
 
       case (kind)
         1, 2: begin
-          takes_before = takes;
           host.access(kind == 1, address, data, error, read_data);
-          if (sweep) begin
-            check_swept(index, kind, address, takes_before, error, read_data);
-          end else begin
-            if (error !== expected_err)
-              report($sformatf("host operation %0d, %s of 0x%04h: expected cfg_err %0b, got %b",
-                               index, kind == 1 ? "write" : "read", address, expected_err, error));
-            if (kind == 2 && read_data !== expected_rdata)
-              report($sformatf("host operation %0d, read of 0x%04h: expected 0x%08h, got 0x%08h",
-                               index, address, expected_rdata, read_data));
+          if (!compared) begin
+            if (error === 1'b0)
+              unchecked_accepted++;
+            else
+              unchecked_refused++;
+          end else if (error !== expected_err) begin
+            report($sformatf("host operation %0d, %s of 0x%04h: expected cfg_err %0b, got %b",
+                             index, kind == 1 ? "write" : "read", address, expected_err, error));
           end
+          if (compared && kind == 2 && read_data !== expected_rdata)
+            report($sformatf("host operation %0d, read of 0x%04h: expected 0x%08h, got 0x%08h",
+                             index, address, expected_rdata, read_data));
           if (kind == 1 && address[15] && error === 1'b0)
             note_kernel_write(address, data);
           if (kind == 1 && address[15:8] == 8'h01 && error === 1'b0 && data[11:0] != 0)
@@ -586,8 +497,6 @@ module cfr_tb;
     expect_read(16'h0012, 32'h0, "ENERGY_G reset value");
     expect_read(16'h0013, 32'h0, "ENERGY_L reset value");
     expect_read(ADDR_SPLIT, 32'h800, "SPLIT reset value");
-    expect_read(ADDR_MISSED_S1, 32'h0, "MISSED_S1 reset value");
-    expect_read(ADDR_MISSED_S2, 32'h0, "MISSED_S2 reset value");
     for (int i = 0; i < scale_written.size() && i < 8; i++)
       expect_read(scale_written[i], 32'h0, "scale entry after reset");
   endtask
@@ -641,7 +550,7 @@ module cfr_tb;
     @(posedge clk_cfg);
     host.access(1'b0, ADDR_ID, '0, error, data);
     waited = int'((host.ack_time - released) / CFG_PERIOD_NS);
-    if (error !== 1'b0 || data[31:8] !== ID_TOP)
+    if (error !== 1'b0 || data[31:8] !== 24'hCF5201)
       report($sformatf("first access after %s gave cfg_err %b data 0x%08h", kind.name(), error, data));
     if (waited > 16)
       report($sformatf("first access after %s took %0d clk_cfg cycles", kind.name(), waited));
@@ -661,7 +570,7 @@ module cfr_tb;
     bypass_known = 1;
 
     host.access(1'b0, ADDR_ID, '0, error, data);
-    if (error !== 1'b0 || data[31:8] !== ID_TOP || data[7:0] < 2 || data[7:0] > 5)
+    if (error !== 1'b0 || data[31:8] !== 24'hCF5201 || data[7:0] < 2 || data[7:0] > 5)
       report($sformatf("ID read gave cfg_err %b data 0x%08h", error, data));
     cpgs = (data[7:0] >= 2 && data[7:0] <= 5) ? int'(data[7:0]) : 2;
     check_reset_values();
@@ -710,14 +619,8 @@ module cfr_tb;
     errors = 0;
     mismatches = 0;
     host_done = 0;
-    swept = 0;
-    swept_in_strobe = 0;
-    core_edge_time = 0;
-    take_time = 0;
-    take_waiting = 0;
-    request_seen = 0;
-    takes = 0;
-    take_cycle = 0;
+    unchecked_accepted = 0;
+    unchecked_refused = 0;
     traffic = 0;
     strobe_request = 0;
     cpgs = 2;
@@ -732,8 +635,6 @@ module cfr_tb;
     cycle = FIRST_CYCLE;
     stim_cycles = 0;
     host_count = 0;
-    sweep_count = 0;
-    strobe_hits_wanted = 0;
 
     clk_core = 1'b0;
     clk_cfg = 1'b0;
@@ -778,10 +679,9 @@ module cfr_tb;
     join_any
     if (host_done != 1)
       report("host operations were not finished at the end of the stimulus");
-    if (swept > 0)
-      $display("cfr_tb: %0d swept accesses, %0d performed in a strobe cycle", swept, swept_in_strobe);
-    if (swept_in_strobe < strobe_hits_wanted)
-      report($sformatf("%0d swept accesses performed in a strobe cycle, fewer than %0d", swept_in_strobe, strobe_hits_wanted));
+    if (unchecked_accepted + unchecked_refused > 0)
+      $display("cfr_tb: %0d accesses not compared, %0d accepted and %0d refused",
+               unchecked_accepted + unchecked_refused, unchecked_accepted, unchecked_refused);
 
     if (test_name == "resets") begin
       reset_sweep();
