@@ -271,6 +271,9 @@ signoff: eco
 	$(MAKE) equiv NETLIST=$(BUILD)/gds/cfr.v
 	$(MAKE) eco-equiv
 
+# seven cores each, so that the two runs share the machine
+SIGNOFF_ARGS ?= -j 7
+
 signoff-frozen:
 	signoff run signoff/cfr.toml --out build/signoff/cfr $(SIGNOFF_ARGS)
 
