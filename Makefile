@@ -167,8 +167,8 @@ FINAL = $(BUILD)/eco
 FINAL_RESULTS = $(ECO_RESULTS)
 
 # map of the cells that the engineering change order added and removed
-eco-map: doc/eco_1v1.svg
-doc/eco_1v1.svg: eco scripts/eco_map.py
+eco-map: doc/eco_$(ECO_NAME).svg
+doc/eco_$(ECO_NAME).svg: eco scripts/eco_map.py
 	python3 scripts/eco_map.py --start $(BUILD)/gds/cfr.def --final $(FINAL)/cfr.def --lef $(CELL_LEFS) --svg $@
 
 # picture of the routed block for the documents

@@ -1,17 +1,33 @@
 name,figure,value
 cfr,bench_latency_cycles,296
 cfr,bench_throughput_pct,100
-cfr,cell_area_um2,1.59219e+06
+cfr,cell_area_um2,1.57959e+06
 cfr,core_area_um2,3.72599e+06
 cfr,die_area_um2,3.90849e+06
 cfr,excepted_endpoints,352
 cfr,exceptions,12
-cfr,hold_slack_ns,0.063473
+cfr,hold_slack_ns,0.06346
 cfr,latency_spread_cycles,0
 cfr,max_delays_ns,6.5
 cfr,period_ns,6.51
-cfr,power_mw,71.4953
-cfr,setup_slack_ns,0.446305
-cfr,synth_cells,93875
-cfr,timed_endpoints,67191
-cfr,wire_length_um,4.72448e+06
+cfr,power_mw,70.8309
+cfr,setup_slack_ns,0.45653
+cfr,synth_cells,93422
+cfr,timed_endpoints,66795
+cfr,wire_length_um,4.63763e+06
+cfr_1v1,bench_latency_cycles,296
+cfr_1v1,bench_throughput_pct,100
+cfr_1v1,cell_area_um2,1.59219e+06
+cfr_1v1,core_area_um2,3.72599e+06
+cfr_1v1,die_area_um2,3.90849e+06
+cfr_1v1,excepted_endpoints,352
+cfr_1v1,exceptions,12
+cfr_1v1,hold_slack_ns,0.063473
+cfr_1v1,latency_spread_cycles,0
+cfr_1v1,max_delays_ns,6.5
+cfr_1v1,period_ns,6.51
+cfr_1v1,power_mw,71.4953
+cfr_1v1,setup_slack_ns,0.446305
+cfr_1v1,synth_cells,93875
+cfr_1v1,timed_endpoints,67191
+cfr_1v1,wire_length_um,4.72448e+06
