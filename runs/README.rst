@@ -29,6 +29,8 @@ eco_first       ECO, layout checks         not read  not read  not read    22 tr
 eco_1v1         ECO, detailed route        +0.483    0.000     +0.075      22 tracks        0             not read
 signoff_1v1     whole sign-off run         +0.446    0.000     +0.064      22 tracks        0             not read
 release_1v1     make signoff, clean clone  +0.446    0.000     +0.064      22 tracks        0             not read
+signoff_1v1v1   whole run, frozen design   +0.457    0.000     +0.063      0                0             not read
+signoff_1v1v1   whole run, the change      +0.446    0.000     +0.063      22 tracks        0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -64,3 +66,5 @@ Records of the runs that decided something:
   layout (eco_first and eco_1v1)
 - ``signoff_1v1.rst``, the whole sign-off runs on the release 1.1 layout (signoff_1v1 and the
   release run of ``make signoff`` on the 1.1 release commit)
+- ``signoff_1v1v1.rst``, the two sign-off configurations of release 1.1.1, the frozen design and
+  the change, in the working tree and in the release run

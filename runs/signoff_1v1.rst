@@ -89,9 +89,10 @@ the Metal1 rails::
    VSS  Via1       worst 0.0760 mA of 0.8000 mA (10%) at (2755.16, 567.00)
    GRID CURRENT PASS
 
-The release 1.0 record quoted the Metal1 rails (40%) and the via stacks (10%) but not Metal4,
-and its run folder is gone, so the Metal4 share can't be set against 1.0's. The grid is
-unchanged and (536, 685) lies at the stage one delay SRAM, away from the patch.
+The release 1.0 record quoted the Metal1 rails (40%) and the via stacks (10%) but not Metal4.
+The grid is unchanged and (536, 685) lies at the stage one delay SRAM, away from the patch. The
+check on the rebuilt release 1.0 layout in signoff_1v1v1 later read the same 58% there, so the
+1.0 record was the one in error (runs/signoff_1v1v1.rst).
 
 Release run
 -----------

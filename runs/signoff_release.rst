@@ -78,6 +78,13 @@ the via stacks at up to 10%::
    VSS  Via1       worst 0.0760 mA of 0.8000 mA (10%) at (2755.16, 567.00)
    GRID CURRENT PASS
 
+These lines left out the highest share. The same check on the same layout, rebuilt from the
+release 1.0 RTL and signed off as signoff_1v1v1 (runs/signoff_1v1v1.rst), reads the SRAM supply
+pins' Metal4 at 58% at the stage one delay SRAM, which the earlier README gave as "at most 40%
+(Metal1)"::
+
+   VSS  Metal4     worst 0.2313 mA of 0.4000 mA (58%) at (536.47, 684.75), 3212 at the minimum width or one cut
+
 Release run
 -----------
 
