@@ -145,7 +145,8 @@ that cover it.
        that each stage left uncancelled in the last closed window, and the
        ID register's version becomes 0x02 (specification, Uncancelled peak
        counts). The sample path is unchanged. The change went into the
-       released layout as an engineering change order.
+       released layout as an engineering change order, and is kept as
+       patches in eco/1v1 (release 1.1.1).
      - The host could read the energies of each window but not how many
        peaks a stage left uncancelled, which it needs to set thresholds and
        guard distances and to watch the block in the field.

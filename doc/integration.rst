@@ -272,3 +272,11 @@ by 11 ps at the fast one (0.090 to 0.079 ns), and its setup grew by 15 and
 that register's clock nets again round the new cells (runs/eco_1v1.rst). A
 chip that timed against the 1.0 models must read the 1.1 ones again
 (runs/views_timing.rst).
+
+Changes from release 1.1
+------------------------
+
+Release 1.1.1 changes how the repository keeps release 1.1, not the macro.
+The layout is built the same way from the same netlist, and its DEF and
+final netlist are byte for byte those of the release 1.1 run, with the GDS
+equal in geometry (runs/signoff_1v1v1.rst). The views of 1.1 stand for 1.1.1.

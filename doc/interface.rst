@@ -89,6 +89,10 @@ are ignored on write. "Shadow" registers are read back as written, and take
 effect at the next window strobe. Every register is cleared to its reset value
 by a core reset.
 
+The map is that of release 1.1. The frozen design in rtl/, release 1.0, gives
+version 0x01 and has no MISSED_S1 or MISSED_S2, so it refuses their addresses
+as unmapped. The change that adds them is kept in eco/1v1.
+
 =============  ===============  ======  ===========  ===================================================
 address        name             access  reset        fields
 =============  ===============  ======  ===========  ===================================================

@@ -289,6 +289,9 @@ host sets the budgets with this margin.
 Uncancelled peak counts
 -----------------------
 
+The counts come with release 1.1. In the repository they are the change in
+eco/1v1, kept as patches against the frozen release 1.0 design in rtl/.
+
 Each stage counts the peaks that it leaves uncancelled, so that the host can
 set thresholds and guard distances and watch the block in the field. A peak is
 counted when its decision in cycle p + 3 finds the candidate flag of p set and
@@ -464,8 +467,9 @@ Standing, the fifth kernel SRAMs leave 1,157 um (runs/global_route_clean.rst).
 
 Release 1.1 keeps the routed layout of release 1.0 and adds the uncancelled
 peak counts to it as an engineering change order on all layers up to Metal5
-(runs/eco_1v1.rst). The outline, the pins, the grid and every released cell
-stay where they were. The new cells sit in the free sites nearest their
+(runs/eco_1v1.rst), which ``make eco`` repeats on the layout that
+``make gds`` rebuilds from rtl/. The outline, the pins, the grid and every
+released cell stay where they were. The new cells sit in the free sites nearest their
 loads, most of them around the register file at the north centre.
 
 Each clock has its own tree from its pin at the north centre, with at most 8

@@ -9,11 +9,10 @@ rows and routes them on Metal1 to Metal5, with the released cells and the grid l
 Start
 -----
 
-``make gds`` builds the start from the release 1.0 netlist, release/cfr_1v0.v.gz, which
-``make release-netlist`` synthesizes in a tree exported from the release commit 78bd031. The
-flow is deterministic, so this is the release layout: the DEF is byte for byte the one that the
-same flow built from a fresh synthesis of the 1.0 RTL, and ``make check-release-layout`` finds
-the figures of the release record again::
+rtl/, model/ and tests/ hold the frozen design, release 1.0, and ``make gds`` builds the start
+from them. Synthesis of rtl/ gives the release netlist bit for bit, and the flow is deterministic,
+so this is the release layout. ``make check-release-layout`` finds the figures of the release
+record again::
 
    die_area_um2     record 3.90849e+06  rebuilt 3.90849e+06  ok
    core_area_um2    record 3.72599e+06  rebuilt 3.72599e+06  ok
@@ -28,11 +27,15 @@ short (``make check-release-layout-bad``).
 Patch
 -----
 
+The change is kept in eco/1v1 as patches against rtl/, model/ and tests/. ``make eco-tree``
+applies them to a copy in build/cfr/eco-tree, at fuzz 0, and ``make eco-synth`` synthesizes the
+copy with the frozen design's synthesis script.
+
 scripts/eco_patch.py compares the synthesized netlists of 1.0 and 1.1 register by register. No
 tool here computes a functional patch, and the two syntheses share almost no gate structure,
 because the logic optimizer restructures the whole netlist, so the comparison simulates both on
 16,384 random patterns from the cells' Liberty functions, with the same patterns on the same
-register outputs and ports. It stops if any register outside flow/eco_scope.txt differs, or if
+register outputs and ports. It stops if any register outside eco/1v1/scope.txt differs, or if
 an output port or a clock or reset pin changed. The scope names the read data and read error
 registers of the register file, the only released registers whose next state the RTL change
 touches. Random patterns can't see their change, since it shows only at 3 of 65,536 addresses,
@@ -48,6 +51,7 @@ released registers in the scope (read_data_q,         33
 read_error_q)
 released registers outside it that differ             0
 gates in the fan-in cones of the 99 registers         1,030
+released gates in the scoped registers' cones         484
 released register outputs that the cones read         588
 ====================================================  ======
 
@@ -86,6 +90,26 @@ The step log states after each stage that no released cell moved::
 doc/eco_1v1.svg (``make eco-map``) shows where the change went: the counts and the new read
 cones round the register file at the north centre, each stage's missed-flag cone beside its
 allocator, and the removed cells under the control pins.
+
+Targets of the change
+---------------------
+
+The change's configuration, signoff/cfr_1v1.toml, bounds the frozen check's figures as goals. The
+bounds follow from the patch report, which is known before the layout is touched:
+
+=============  =====  ========================================================================
+figure         bound  derivation
+=============  =====  ========================================================================
+cells_moved    0      every released cell stays where it was placed
+cells_resized  0      no released cell changes its master
+cells_added    1,545  the 1,030 gates of the patch cones, and half as many again for the clock,
+                      reset, scan-enable, fanout and repair buffers that the layout adds
+cells_removed  580    the 484 released gates in the scoped registers' cones, and 20% for the
+                      buffers of the released layout on them (the layout has 106,482 cells
+                      besides fill against 93,434 synthesized, 14% more)
+nets_rerouted  3,090  one net for each added cell, and as many released nets again that the new
+                      cells join or that the router lays again round them
+=============  =====  ========================================================================
 
 First sign-off run
 ------------------
@@ -128,9 +152,26 @@ put two copies on one parent of size 2, which had slowed strobe_q's branch by 40
 corner, so a copy now goes on a parent of size 4 or more without another copy.
 
 The incremental global route of the patch ends 22 tracks over the adjusted capacity on 17 gcell
-edges round the register file, all within the layers' free tracks (the adjustment keeps a share
-of each layer for pin access, runs/global_route_clean.rst). The detailed route ended with 0
-violations, and the release layout's global route had no overflow.
+edges, all within the layers' free tracks (the adjustment keeps a share of each layer for pin
+access, runs/global_route_clean.rst). The detailed route ended with 0 violations, and the release
+layout's global route had no overflow. The edges lie in one row of gcells at y = 1224 to 1231 um,
+x = 1404 to 1483 um, just below the north SRAM row, where the register file meets the channel
+that leads to the control pins. The rows round the register file are full, so the legalizer put
+new cells up to 155 um from their first places, many of them in that channel, and the read-data
+nets and the new cones cross the gcell row below the SRAMs, whose vertical capacity there is 2 to
+6 tracks::
+
+   violation type: Vertical congestion
+     srcs: net:eco_1v1__067594_ net:eco_1v1__071722_ net:eco_1v1__078666_ ... net:u_regs.read_data_q[9]
+     comment: capacity:6 usage:10 congestion:4
+     bbox = (1447.2000, 1224.0000) - (1454.4000, 1231.2000) on Layer -
+
+One change of the ECO script was tried for release 1.1.1: the patch's global route with 30
+congestion iterations, as the flow's own route has. The router's incremental repair keeps its
+three passes whatever the option says, and the first route ended as before, 28 tracks over on 19
+edges (22 on 17 after the timing repair). Keeping the new cells out of the channel was not tried,
+since the rows round it are full and the cells would land farther from their pins. The overflow
+stays open.
 
 Scan chains, from ``make check-scan`` on the 1.0 and 1.1 netlists:
 
@@ -199,7 +240,7 @@ sign-off rtl, against the 1.1 RTL                      8,948 of 10,870 registers
 Not done
 --------
 
-- The scope of the patch is stated in flow/eco_scope.txt, not found: random patterns can't see a
+- The scope of the patch is stated in eco/1v1/scope.txt, not found: random patterns can't see a
   change at three addresses. The proofs above confirm it after the fact.
 - The patch copies whole fan-in cones, so the new read-data cone duplicates logic that the
   released netlist had; no smaller patch was sought.
