@@ -258,7 +258,7 @@ equiv: synth
 # configuration and side by side, then the project's own checks on both
 signoff: eco
 	$(MAKE) --no-print-directory -j2 -O signoff-frozen signoff-eco
-	$(MAKE) check-release-layout check-release-layout-bad
+	$(MAKE) check-release-layout check-release-layout-bad eco-tree-bad
 	$(MAKE) check-floorplan check-floorplan-bad clock-report
 	$(MAKE) check-latency
 	$(MAKE) check-latency LATENCY_TREE=$(ECO_TREE) CHECKS=$(ECO_CHECKS)

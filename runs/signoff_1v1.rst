@@ -6,6 +6,9 @@ layout, went through the whole sign-off command in the working tree, with ``--re
 renewed runs/signoff.csv. The run of ``make signoff`` on a clean checkout of the release commit
 follows it in this record.
 
+At 9ed7c37 the change's configuration was signoff/cfr.toml itself. From release 1.1.1 on, that
+file is the frozen design's again and the change has signoff/cfr_1v1.toml (runs/signoff_1v1v1.rst).
+
 signoff_1v1
 -----------
 
