@@ -279,4 +279,6 @@ Changes from release 1.1
 Release 1.1.1 changes how the repository keeps release 1.1, not the macro.
 The layout is built the same way from the same netlist, and its DEF and
 final netlist are byte for byte those of the release 1.1 run, with the GDS
-equal in geometry (runs/signoff_1v1v1.rst). The views of 1.1 stand for 1.1.1.
+equal in geometry (runs/signoff_1v1v1.rst). ``make views`` at the release
+commit built the views of the same layout, and ``make check-views`` read them
+back without a problem.

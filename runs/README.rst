@@ -31,6 +31,8 @@ signoff_1v1     whole sign-off run         +0.446    0.000     +0.064      22 tr
 release_1v1     make signoff, clean clone  +0.446    0.000     +0.064      22 tracks        0             not read
 signoff_1v1v1   whole run, frozen design   +0.457    0.000     +0.063      0                0             not read
 signoff_1v1v1   whole run, the change      +0.446    0.000     +0.063      22 tracks        0             not read
+release_1v1v1   make signoff, frozen       +0.457    0.000     +0.063      0                0             not read
+release_1v1v1   make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the

@@ -145,4 +145,53 @@ mismatching hunk of tests/cases/eco_bad stop the copy::
 Release run
 -----------
 
-``make signoff`` on a clean clone of the release commit is recorded here once it has run.
+The release commit is 9aa2541. It was cloned into /work/release-1v1v1, a
+folder beside the working checkout, so that the sign-off finds the lock of the
+specification's limits, with build/ linked to an empty folder under
+/var/cache. CI's ``.ci/run`` had passed on clean clones of 93a0db1 (20
+minutes) and of 9aa2541 (26 minutes, beside the first release run below),
+each with an empty HOME.
+
+A first ``make signoff`` ran beside that CI run. 22 minutes into the two
+sign-off runs, the kernel ended the change's run for lack of memory (9.3 GB
+resident, with 47 GB in all), and make stopped. The two sign-off runs alone
+used 37 GB when memory was read during their DRC decks. The run was stopped, its
+build folder emptied, and ``make signoff`` started again with nothing beside
+it. Then these commands ran one after another:
+
+====================  ===========  ====  ==============================================
+command               time         exit  result
+====================  ===========  ====  ==============================================
+make signoff          57 min 51 s  0     SIGNOFF PASS for both configurations, then
+                                         every own check passed
+make views            4 min 3 s    0     GDS, LEF, two models, netlist, SPEF, four SDCs
+make check-views      1 min 17 s   0     check_views: PASS (0 problems)
+make check-views-bad  37 s         0     the bad abstract failed with 3 problems
+====================  ===========  ====  ==============================================
+
+``make signoff`` synthesized rtl/ and the patched copy, rebuilt the release
+1.0 layout, put the change into it and ran both configurations side by side::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cfr: 31 passed; not applicable: frozen, rebuilt, levels
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 508 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cfr_1v1: 32 passed; not applicable: rebuilt, levels
+
+Every other check passed with the item counts of the working tree, and every
+figure of both runs equals the working tree's, the bench's simulation time
+aside. The frozen check gave 1,338 cells added, 331 removed, 0 resized, 0
+moved and 2,671 nets rerouted. The change's DEF and netlist equal those of
+the working tree and of the release 1.1 run byte for byte. The own checks
+then gave the lines of the working tree above, with both grid current checks
+passing and the bad patch, the bad floorplans and the bad release record
+failing as they must. The checkout stayed clean: the regenerated
+runs/views_timing.rst equalled the committed one.
+
+Not run on the release commit: the mutant draws with other seeds, and a
+timing run with the chip's own grid or tree.
