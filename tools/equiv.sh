@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-if [ $# -lt 4 ]; then
-  echo "usage: $0 OUT_DIR NETLIST STAGES_DIR RTL_FILE..." >&2
+if [ $# -lt 5 ]; then
+  echo "usage: $0 TOP OUT_DIR NETLIST STAGES_DIR RTL_FILE..." >&2
   exit 2
 fi
-out=$1
-netlist=$2
-stages=$3
-shift 3
+top=$1
+out=$2
+netlist=$3
+stages=$4
+shift 4
 
 budget=${EQUIV_BUDGET_S:-1800}
 synth_script=$(dirname "$0")/synth.tcl
@@ -36,12 +37,13 @@ cp -R "$stages" "$work/in/stages"
 
 # scan_out as an internal net, in a copy of the netlist and of the word-level reference
 take_off_scan_out() {
-  python3 - "$1" "$2" <<'EOF'
+  python3 - "$1" "$2" "$top" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
-head = re.search(r"\bmodule\s+cfr\s*\((.*?)\);", text, re.S)
+top = sys.argv[3]
+head = re.search(r"\bmodule\s+" + top + r"\s*\((.*?)\);", text, re.S)
 if not head or len(re.findall(r"\bscan_out\b", head.group(1))) != 1:
-    sys.exit("equiv: FAIL: no single scan_out in the port list of cfr in " + sys.argv[1])
+    sys.exit("equiv: FAIL: no single scan_out in the port list of " + top + " in " + sys.argv[1])
 ports = [port.strip() for port in head.group(1).split(",") if port.strip() != "scan_out"]
 text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
 text, count = re.subn(r"\boutput\s+\[15:0\]\s+scan_out\s*;(\s*wire\s+\[15:0\]\s+scan_out\s*;)?",
@@ -54,7 +56,7 @@ EOF
 take_off_scan_out "$netlist" "$work/in/net.v"
 
 # reference
-gatesyn ref --top cfr --lib "$cell_lib" --lib "$kernel_lib" --lib "$delay_lib" \
+gatesyn ref --top "$top" --lib "$cell_lib" --lib "$kernel_lib" --lib "$delay_lib" \
   --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" \
   >"$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log" >&2; fail "no reference written"; }
 [ -f "$work/in/ref.v.boxes" ] || fail "no box list beside the reference"
@@ -74,7 +76,7 @@ proc synthesize {args} { synthesize_as_written {*}$args -words $::words }
 source $script
 EOF
 gatesyn "$work/words.tcl" "$work/in/synth/words.v" "$synth_script" \
-  "$work/in/synth/cfr.v" "$work/in/synth" "$@" >"$work/words.log" 2>&1 \
+  "$work/in/synth/$top.v" "$work/in/synth" "$@" >"$work/words.log" 2>&1 \
   || { tail -n 20 "$work/words.log" >&2; fail "no word-level reference written"; }
 [ -s "$work/in/synth/words.v" ] || fail "no word-level reference written, see $work/words.log"
 take_off_scan_out "$work/in/synth/words.v" "$work/in/words.v"
@@ -84,8 +86,8 @@ write_job() {
   cat >"$work/$1.yaml" <<EOF
 input_paths:
 $2
-verilog_design1_top: cfr
-verilog_design2_top: cfr
+verilog_design1_top: $top
+verilog_design2_top: $top
 liberty_files: ['$cell_lib', '$kernel_lib', '$delay_lib']
 $3
 golden_x: free

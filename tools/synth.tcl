@@ -18,7 +18,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top cfr {*}$sources
+# the netlist takes the name of its top module
+read_rtl -top [file rootname [file tail $netlist]] {*}$sources
 read_sdc -read_dir /opt/signoff constraints/cfr_func.sdc
 
 synthesize -stages [file dirname $netlist]/stages

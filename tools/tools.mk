@@ -1,5 +1,5 @@
 # synthesis
-SYNTHESIS = gatesyn tools/synth.tcl $(SYNTH_DIR)/cfr.v $(SYNTH_DIR) $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1
+SYNTHESIS = gatesyn tools/synth.tcl $(SYNTH_DIR)/$(LEVEL).v $(SYNTH_DIR) $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1
 
 # layout: the OpenROAD flow scripts run on the place-and-route tool
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -13,7 +13,7 @@ SIMULATOR = poppy sim --seed 1 --threads 4 --timescale 1ns/1ps
 NETLIST_SIMULATOR = $(SIMULATOR) -nospecify
 
 # equivalence of NETLIST with the RTL, guided by the synthesis stages
-EQUIVALENCE = tools/equiv.sh $(EQUIV_DIR) $(NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+EQUIVALENCE = tools/equiv.sh $(LEVEL) $(EQUIV_DIR) $(NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
 
 # hand-off timing model and abstract of one corner, from the final database
 VIEW_TOOL = laypnr -exit -no_init -threads 8 -no_splash
