@@ -1,6 +1,10 @@
-BUILD ?= build/cfr
-FLOW_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/cfr/base
-RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
+# the level: the block cfr, or a derivative with its own folder under variants/
+LEVEL ?= cfr
+DESIGN_JSON = $(if $(filter cfr,$(LEVEL)),design.json,variants/$(LEVEL)/design.json)
+BUILD ?= build/$(LEVEL)
+FLOW_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base
+RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])' 2>/dev/null)
+export CFR_LEVEL = $(LEVEL)
 SYNTH_DIR ?= $(BUILD)/synth
 EQUIV_DIR ?= $(BUILD)/equiv
 
@@ -28,19 +32,19 @@ endef
 
 SETTINGS = Makefile tools/tools.mk
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/cfr_func.sdc $(SETTINGS)
-FLOORPLAN_INPUTS = $(BUILD)/synth/cfr.v constraints/cfr_func.sdc constraints/cfr_flow.sdc flow/config.mk \
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(LEVEL).v constraints/cfr_func.sdc constraints/cfr_flow.sdc flow/config.mk flow/$(LEVEL).mk \
   flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/pdn.tcl $(SETTINGS)
-PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha256 flow/config.mk flow/scan_stitch.tcl flow/report_timing.tcl $(SETTINGS)
-CTS_INPUTS = $(BUILD)/place/inputs.sha256 flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl $(SETTINGS)
-ROUTE_INPUTS = $(BUILD)/cts/inputs.sha256 flow/config.mk flow/fastroute.tcl $(SETTINGS)
-GDS_INPUTS = $(BUILD)/route/inputs.sha256 flow/config.mk $(SETTINGS)
+PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha256 flow/config.mk flow/$(LEVEL).mk flow/scan_stitch.tcl flow/report_timing.tcl $(SETTINGS)
+CTS_INPUTS = $(BUILD)/place/inputs.sha256 flow/config.mk flow/$(LEVEL).mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl $(SETTINGS)
+ROUTE_INPUTS = $(BUILD)/cts/inputs.sha256 flow/config.mk flow/$(LEVEL).mk flow/fastroute.tcl $(SETTINGS)
+GDS_INPUTS = $(BUILD)/route/inputs.sha256 flow/config.mk flow/$(LEVEL).mk $(SETTINGS)
 
 # database, DEF and timing report of a flow step in the stage folder
 define save
 $(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
-  ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(BUILD)/$(2)/cfr.def && \
-cp $(FLOW_RESULTS)/$(1).odb $(BUILD)/$(2)/cfr.odb && \
+  ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(BUILD)/$(2)/$(LEVEL).def && \
+cp $(FLOW_RESULTS)/$(1).odb $(BUILD)/$(2)/$(LEVEL).odb && \
 $(FLOW) run RUN_SCRIPT=flow/report_timing.tcl CFR_STAGE=$(2) \
   CFR_DB=$(FLOW_RESULTS)/$(1).odb CFR_REPORT=$(BUILD)/$(2)/timing.rpt
 endef
@@ -54,11 +58,11 @@ synth:
 floorplan: synth
 	$(call stage,$(BUILD)/floorplan,$(FLOORPLAN_INPUTS), \
 	  rm -rf $(FLOW_RESULTS) && mkdir -p $(FLOW_RESULTS) && \
-	  cp $(BUILD)/synth/cfr.v $(FLOW_RESULTS)/1_2_yosys.v && \
+	  cp $(BUILD)/synth/$(LEVEL).v $(FLOW_RESULTS)/1_2_yosys.v && \
 	  cp constraints/cfr_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	  $(FLOW) floorplan && \
 	  $(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
-	    ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(BUILD)/floorplan/cfr.def)
+	    ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(BUILD)/floorplan/$(LEVEL).def)
 
 place: floorplan
 	$(call stage,$(BUILD)/place,$(PLACE_INPUTS), \
@@ -80,23 +84,23 @@ route: cts
 	  mkdir -p $(BUILD)/grt && $(call save,5_1_grt,grt) && \
 	  $(FLOW) -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_RESULTS)/4_cts.sdc route && \
 	  $(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl \
-	    ODB_FILE=$(FLOW_RESULTS)/5_2_route.odb VERILOG_FILE=$(BUILD)/route/cfr.v && \
+	    ODB_FILE=$(FLOW_RESULTS)/5_2_route.odb VERILOG_FILE=$(BUILD)/route/$(LEVEL).v && \
 	  $(call save,5_route,route))
 
 gds: route
 	$(call stage,$(BUILD)/gds,$(GDS_INPUTS), \
 	  rm -f $(FLOW_RESULTS)/6_* && \
 	  $(FLOW) -o $(FLOW_RESULTS)/5_route.odb -o $(FLOW_RESULTS)/5_route.sdc finish && \
-	  cp $(FLOW_RESULTS)/6_final.odb $(BUILD)/gds/cfr.odb && \
-	  cp $(FLOW_RESULTS)/6_final.def $(BUILD)/gds/cfr.def && \
-	  cp $(FLOW_RESULTS)/6_final.v $(BUILD)/gds/cfr.v && \
-	  cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/gds/cfr.gds)
+	  cp $(FLOW_RESULTS)/6_final.odb $(BUILD)/gds/$(LEVEL).odb && \
+	  cp $(FLOW_RESULTS)/6_final.def $(BUILD)/gds/$(LEVEL).def && \
+	  cp $(FLOW_RESULTS)/6_final.v $(BUILD)/gds/$(LEVEL).v && \
+	  cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/gds/$(LEVEL).gds)
 
 # the rebuilt release layout against the figures of the release record
 RELEASE_FIGURES ?= release/cfr_1v0_figures.txt
 check-release-layout: gds
-	python3 scripts/check_release_layout.py --figures $(RELEASE_FIGURES) --def $(BUILD)/gds/cfr.def \
-	  --timing $(BUILD)/route/timing.rpt --route-log $(BUILD)/flow/logs/ihp-sg13g2/cfr/base/5_2_route.log
+	python3 scripts/check_release_layout.py --figures $(RELEASE_FIGURES) --def $(BUILD)/gds/$(LEVEL).def \
+	  --timing $(BUILD)/route/timing.rpt --route-log $(BUILD)/flow/logs/ihp-sg13g2/$(LEVEL)/base/5_2_route.log
 
 check-release-layout-bad:
 	! $(MAKE) --no-print-directory check-release-layout RELEASE_FIGURES=tests/cases/release_figures_bad.txt
@@ -138,11 +142,11 @@ eco-test: eco-tree
 
 # the final netlist of the change against the patched RTL
 eco-equiv: eco-synth
-	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/eco/cfr.v SYNTH_DIR=$(ECO_SYNTH) \
+	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/eco/$(LEVEL).v SYNTH_DIR=$(ECO_SYNTH) \
 	  EQUIV_DIR=$(BUILD)/eco-equiv RTL_FILES="$(ECO_RTL_FILES)"
 
-ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/cfr/eco
-ECO_INPUTS = $(BUILD)/gds/inputs.sha256 $(BUILD)/synth/cfr.v $(ECO_SYNTH)/cfr.v scripts/eco_patch.py \
+ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/eco
+ECO_INPUTS = $(BUILD)/gds/inputs.sha256 $(BUILD)/synth/$(LEVEL).v $(ECO_SYNTH)/$(LEVEL).v scripts/eco_patch.py \
   flow/eco.tcl $(ECO)/scope.txt flow/config.mk flow/report_timing.tcl $(SETTINGS)
 CELL_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -152,7 +156,7 @@ eco: gds eco-synth
 	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
-	  python3 scripts/eco_patch.py --old $(BUILD)/synth/cfr.v --new $(ECO_SYNTH)/cfr.v \
+	  python3 scripts/eco_patch.py --old $(BUILD)/synth/$(LEVEL).v --new $(ECO_SYNTH)/$(LEVEL).v \
 	    --lef $(CELL_LEFS) --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --scope $(ECO)/scope.txt --patch $(BUILD)/eco/patch.tcl --report $(BUILD)/eco/patch.rpt && \
 	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco CFR_ECO_NAME=$(ECO_NAME) \
@@ -162,19 +166,22 @@ eco: gds eco-synth
 	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/report_timing.tcl CFR_STAGE=route \
 	    CFR_DB=$(ECO_RESULTS)/6_final.odb CFR_REPORT=$(BUILD)/eco/timing.rpt)
 
-# the final layout, which the views, the pictures and the sign-off take
-FINAL = $(BUILD)/eco
-FINAL_RESULTS = $(ECO_RESULTS)
+# the final layout, which the views, the pictures and the sign-off take: the block's change order,
+# or a derivative's routed layout
+FINAL_STAGE = $(if $(filter cfr,$(LEVEL)),eco,gds)
+FINAL = $(BUILD)/$(FINAL_STAGE)
+FINAL_RESULTS = $(if $(filter cfr,$(LEVEL)),$(ECO_RESULTS),$(FLOW_RESULTS))
 
 # map of the cells that the engineering change order added and removed
 eco-map: doc/eco_$(ECO_NAME).svg
 doc/eco_$(ECO_NAME).svg: eco scripts/eco_map.py
-	python3 scripts/eco_map.py --start $(BUILD)/gds/cfr.def --final $(FINAL)/cfr.def --lef $(CELL_LEFS) --svg $@
+	python3 scripts/eco_map.py --start $(BUILD)/gds/$(LEVEL).def --final $(FINAL)/$(LEVEL).def --lef $(CELL_LEFS) --svg $@
 
 # picture of the routed block for the documents
-picture: doc/layout.png
-doc/layout.png: eco flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen CFR_DEF=$(FINAL)/cfr.def CFR_IMAGE=$@ \
+PICTURE = doc/$(if $(filter cfr,$(LEVEL)),layout,layout_$(LEVEL)).png
+picture: $(PICTURE)
+$(PICTURE): $(FINAL_STAGE) flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen CFR_DEF=$(FINAL)/$(LEVEL).def CFR_IMAGE=$@ \
 	  openroad -exit -no_init -no_splash flow/layout_picture.tcl
 
 # hand-off views: the stand-alone constraints of each mode and corner, resolved on the final layout,
@@ -188,7 +195,7 @@ FAST_VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 VIEW_SPEF = $(FINAL_RESULTS)/6_final.spef
-VIEW_ENV = CFR_DB=$(FINAL)/cfr.odb CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_DIR=$(VIEWS)
+VIEW_ENV = CFR_DB=$(FINAL)/$(LEVEL).odb CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_DIR=$(VIEWS)
 
 # the DEF is read with the flow's own technology LEF, whose via rules it uses
 VIEW_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -199,13 +206,13 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 # OpenROAD writes them, because it runs the sign-off helper itself, and the router's stand-in of the
 # helper picked another reference register for clk_core
 define view_sdc
-CFR_DEF=$(FINAL)/cfr.def CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_LEFS="$(VIEW_LEFS)" CFR_VIEW_LIBS="$($(3))" \
+CFR_DEF=$(FINAL)/$(LEVEL).def CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_LEFS="$(VIEW_LEFS)" CFR_VIEW_LIBS="$($(3))" \
   CFR_SDC=constraints/cfr_$(1).sdc CFR_VIEW_CORNER=$(2) \
   CFR_VIEW_SDC=$(VIEWS)/cfr_$(1)_$(2).sdc CFR_VIEW_SLACKS=$(VIEWS)/cfr_$(1)_$(2).slacks \
   openroad -exit -no_init -no_splash -threads 1 flow/views_sdc.tcl >$(VIEWS)/sdc_$(1)_$(2).log
 endef
 
-views: eco
+views: $(FINAL_STAGE)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	$(call view_sdc,func,slow,SLOW_VIEW_LIBS)
 	$(call view_sdc,func,fast,FAST_VIEW_LIBS)
@@ -215,33 +222,33 @@ views: eco
 	  $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/slow.log
 	$(VIEW_ENV) CFR_VIEW_CORNER=fast CFR_VIEW_LIBS="$(FAST_VIEW_LIBS)" CFR_VIEW_SDC=$(VIEWS)/cfr_func_fast.sdc \
 	  $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/fast.log
-	cp $(FINAL)/cfr.gds $(FINAL)/cfr.v $(VIEWS)/
-	cp $(VIEW_SPEF) $(VIEWS)/cfr.spef
+	cp $(FINAL)/$(LEVEL).gds $(FINAL)/$(LEVEL).v $(VIEWS)/
+	cp $(VIEW_SPEF) $(VIEWS)/$(LEVEL).spef
 
 # the views read back as the chip reads them, against the die, the interface and the flat layout
-VIEW_LEF ?= $(VIEWS)/cfr.lef
+VIEW_LEF ?= $(VIEWS)/$(LEVEL).lef
 VIEW_TABLE ?= runs/views_timing.rst
 
 .PHONY: check-views
 check-views:
 	python3 scripts/check_views.py --views $(VIEWS) --lef $(VIEW_LEF) --tech-lef $(TECH_LEF) \
-	  --def $(FINAL)/cfr.def --slow-libs "$(SLOW_VIEW_LIBS)" --fast-libs "$(FAST_VIEW_LIBS)" \
+	  --def $(FINAL)/$(LEVEL).def --slow-libs "$(SLOW_VIEW_LIBS)" --fast-libs "$(FAST_VIEW_LIBS)" \
 	  --out $(CHECKS)/views $(if $(VIEW_TABLE),--table $(VIEW_TABLE)) $(VIEW_CHECK_ARGS)
 
 # the abstract with a port dropped and an obstruction on TopMetal2 must fail the read-back
 .PHONY: check-views-bad
 check-views-bad:
 	mkdir -p $(CHECKS)/views-bad
-	sed -f tests/cases/views_lef_bad.sed $(VIEWS)/cfr.lef >$(CHECKS)/views-bad/cfr.lef
-	! $(MAKE) --no-print-directory check-views VIEW_LEF=$(CHECKS)/views-bad/cfr.lef VIEW_TABLE= \
+	sed -f tests/cases/views_lef_bad.sed $(VIEWS)/$(LEVEL).lef >$(CHECKS)/views-bad/$(LEVEL).lef
+	! $(MAKE) --no-print-directory check-views VIEW_LEF=$(CHECKS)/views-bad/$(LEVEL).lef VIEW_TABLE= \
 	  VIEW_CHECK_ARGS="--only lef,netlist" CHECKS=$(CHECKS)/views-bad
 
 # clock insertion delay and skew at the port registers and the SRAM clock pins, a session a corner
 CLOCK_DIR ?= $(BUILD)/clock
-CLOCK_ENV = CFR_DB=$(FINAL)/cfr.odb CFR_SDC=constraints/cfr_func.sdc CFR_SPEF=$(FINAL_RESULTS)/6_final.spef
+CLOCK_ENV = CFR_DB=$(FINAL)/$(LEVEL).odb CFR_SDC=constraints/cfr_func.sdc CFR_SPEF=$(FINAL_RESULTS)/6_final.spef
 
 .PHONY: clock-report
-clock-report: eco
+clock-report: $(FINAL_STAGE)
 	mkdir -p $(CLOCK_DIR)
 	$(CLOCK_ENV) CFR_CLOCK_CORNER=slow CFR_CLOCK_LIBS="$(SLOW_VIEW_LIBS)" CFR_CLOCK_REPORT=$(CLOCK_DIR)/clock_slow.rpt \
 	  $(REPORT_TOOL) flow/report_clock.tcl >$(CLOCK_DIR)/clock_slow.log
@@ -249,7 +256,7 @@ clock-report: eco
 	  $(REPORT_TOOL) flow/report_clock.tcl >$(CLOCK_DIR)/clock_fast.log
 
 # equivalence of a netlist with the RTL, the synthesized one unless NETLIST names another
-NETLIST ?= $(BUILD)/synth/cfr.v
+NETLIST ?= $(BUILD)/synth/$(LEVEL).v
 
 equiv: synth
 	$(EQUIVALENCE)
@@ -264,11 +271,11 @@ signoff: eco
 	$(MAKE) check-latency LATENCY_TREE=$(ECO_TREE) CHECKS=$(ECO_CHECKS)
 	$(MAKE) check-grid-current
 	$(MAKE) check-grid-current SIGNOFF_RUN=build/signoff/cfr_$(ECO_NAME)
-	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/gds/cfr.v
-	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/eco/cfr.v CHECKS=$(ECO_CHECKS)
-	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/gds/cfr.v
-	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/eco/cfr.v CHECKS=$(ECO_CHECKS)
-	$(MAKE) equiv NETLIST=$(BUILD)/gds/cfr.v
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/gds/$(LEVEL).v
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/eco/$(LEVEL).v CHECKS=$(ECO_CHECKS)
+	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/gds/$(LEVEL).v
+	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/eco/$(LEVEL).v CHECKS=$(ECO_CHECKS)
+	$(MAKE) equiv NETLIST=$(BUILD)/gds/$(LEVEL).v
 	$(MAKE) eco-equiv
 
 # seven cores each, so that the two runs share the machine
@@ -287,7 +294,7 @@ layout-checks: eco
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk \
-	  --floorplan $(BUILD)/floorplan/cfr.def --placed $(BUILD)/place/cfr.def
+	  --floorplan $(BUILD)/floorplan/$(LEVEL).def --placed $(BUILD)/place/$(LEVEL).def
 
 # each bad input stands for both DEFs and must end in a miss, not a pass or an unreadable input
 .PHONY: check-floorplan-bad
@@ -298,7 +305,7 @@ check-floorplan-bad:
 	done
 
 early: place
-	signoff run signoff/cfr.toml --early $(BUILD)/place/cfr.def --out $(BUILD)/early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(LEVEL).def --out $(BUILD)/early
 
 # model, vectors and testbench
 test:
@@ -310,7 +317,7 @@ test:
 # own checks beside the sign-off command
 CHECKS = $(BUILD)/checks
 ECO_CHECKS = $(BUILD)/checks-eco
-SCAN_NETLIST ?= $(FINAL)/cfr.v
+SCAN_NETLIST ?= $(FINAL)/$(LEVEL).v
 SIGNOFF_RUN ?= build/signoff/cfr
 TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
@@ -319,7 +326,7 @@ LATENCY_TREE ?= .
 check-latency:
 	python3 scripts/check_latency.py --simulator "$(SIMULATOR)" --tree $(LATENCY_TREE) --out $(CHECKS)/latency
 
-RESET_NETLIST ?= $(BUILD)/synth/cfr.v
+RESET_NETLIST ?= $(BUILD)/synth/$(LEVEL).v
 
 check-reset: synth
 	python3 scripts/check_reset.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(RESET_NETLIST) --out $(CHECKS)/reset

@@ -1,6 +1,7 @@
-export DESIGN_NAME = cfr
+CFR_LEVEL ?= cfr
+export DESIGN_NAME = $(CFR_LEVEL)
 export PLATFORM = ihp-sg13g2
-export CFR_BUILD ?= build/cfr
+export CFR_BUILD ?= build/$(DESIGN_NAME)
 export NUM_CORES = 8
 
 # kit views of the two SRAMs
@@ -20,7 +21,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
 
 # synthesis
-export SYNTH_NETLIST_FILES = $(CFR_BUILD)/synth/cfr.v
+export SYNTH_NETLIST_FILES = $(CFR_BUILD)/synth/$(DESIGN_NAME).v
 export SDC_FILE = constraints/cfr_flow.sdc
 export REMOVE_ABC_BUFFERS = 1
 
@@ -30,8 +31,8 @@ export CFR_ASPECT_RATIO = 2
 export CFR_CORE_MARGIN = 20
 export CFR_MAX_DIE_MM2 = 7
 export CFR_CHANNEL = 40
-# outline frozen with the RTL, derived once from 63% starting utilization (see the specification)
-export CFR_FROZEN_CORE = 2800.32 1330.56
+# outline of the level, frozen once derived from 63% starting utilization (see the specification)
+include flow/$(DESIGN_NAME).mk
 # 88 north pins at two tracks each, with room for the halos on both sides
 export CFR_PIN_GAP = 120
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl

@@ -31,7 +31,7 @@ puts $report [format "hold wns %.3f ns" [worst_slack -min]]
 puts $report [format "hold tns %.3f ns" [total_negative_slack -min]]
 
 # allocator loop, from and to the allocator registers of both stages
-set allocator [lmap cell [get_cells -hierarchical u_stage*.u_allocator.*] {
+set allocator [lmap cell [get_cells -hierarchical *u_stage*.u_allocator.*] {
   if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
   set cell
 }]

@@ -1,0 +1,1 @@
+# outline derived at each floorplan until the derivative freeze
