@@ -547,6 +547,74 @@ The RTL is frozen from commit fe2b110 on, with the outline above
 (CFR_FROZEN_CORE in flow/config.mk). From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit message.
 
+Four-CPG derivative
+-------------------
+
+``cfr_c4`` is the block at four CPGs a stage, with eight kernel SRAMs and two
+delay-line SRAMs, for a chip that needs a smaller hard macro. Its top module
+(rtl/cfr_c4.sv) sets ``CPGS_PER_STAGE`` to 4 and has exactly the ports of
+``cfr``, so every flat name inside it carries the prefix ``u_cfr.``. Its
+function is that of release 1.1 at four CPGs, and the ID register reads
+0xCF520204. Latency, clocks, modes, port budgets, constraints and limits are
+those of the block. It is built from the frozen RTL with the release 1.1
+patches and its own top (variants/cfr_c4), and has its own build folder and
+sign-off configuration (signoff/cfr_c4.toml).
+
+The trial synthesis of the derivative, at the slow corner with every register
+kept, gave:
+
+=====================================  ===============
+quantity                               value
+=====================================  ===============
+cells                                  80,457
+of which buffers and ties              1,815
+registers                              9,689
+area, cells and macros                 1.902 mm2
+=====================================  ===============
+
+The floorplan follows the block's data flow with the fifth kernel SRAMs left
+out. Stage one takes the west half and stage two the east half. Each half has
+its CPG 0 and 1 SRAMs in a row along the south core edge (MX, pins north) and
+its CPG 2 and 3 SRAMs along the north core edge (R0, pins south), one 40 um
+channel apart, with stage one's from the west core edge and stage two's to the
+east core edge. The delay-line SRAM of each stage lies on the centre line of
+its half (R0, pins south). Every SRAM lies down, so the grid needs no via
+stacks for standing SRAMs. The centre line is free on both sides of each
+delay-line SRAM, 1,180 um of the core's width in all, and the vertical
+routes between the north and south halves pass there. The gaps between the
+stages' kernel rows, 120 um at the north and south edges, take the control,
+clock and strobe pins (north) and the test pins (south). Stream pins sit at
+mid-height on the west and east edges. The read data of each SRAM is
+captured by flip-flops held in a band of 24 um beyond its pin edge.
+
+The outline is derived from the trial synthesis with scan flops, by the same
+rule as the block's (flow/floorplan.tcl):
+
+===================================================  ======================
+quantity                                             value
+===================================================  ======================
+standard cells entering placement, scan included     1,266,703 um2
+of which the scan flops add                          140,638 um2
+macros (8 kernel and 2 delay-line SRAMs)             759,332 um2
+core area at 63% starting utilization                3,215,929 um2
+width at 2:1                                         2,536.1 um
+edge rows, 2 x (2 x 596.48 + 40) + 120 um            2,585.9 um
+core, rounded to rows and sites                      2,586.24 x 1,243.62 um
+die, with a margin of 20.16 um and 22.68 um          2,626.56 x 1,288.98 um
+die area                                             3.386 mm2
+===================================================  ======================
+
+The edge rows are wider than a core of 2:1, so the core is 2.08:1. The
+outline is frozen from this derivation on (CFR_FROZEN_CORE in flow/cfr_c4.mk),
+and the sign-off configuration holds the die area to it.
+
+Clocks, grid and scan are built by the block's scripts. Each clock has its
+own tree from its pin at the north centre, with at most 8 sinks a buffer, and
+the SRAM clock pins join the tree at least two cell levels above their capture
+flops. The grid is the block's, with Metal5 straps over every SRAM and the
+TopMetal1 straps as the supply pins. The 9,689 flops are stitched into 15
+clk_core chains and one clk_cfg chain of about 650 flops each.
+
 Test
 ----
 
