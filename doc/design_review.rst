@@ -168,3 +168,75 @@ eL, the reuse of a CPG at p + 256, the macro sizes and pin edges, the SRAM
 read time of 5.26 ns at the slow corner with about 0.47 ns left after derate,
 uncertainty and scan-flop setup, the 299 um pin gaps at four CPGs a stage, and
 the supply layers of the grid.
+
+Four-CPG derivative
+-------------------
+
+The plan of ``cfr_c4`` (specification, Four-CPG derivative) was reviewed
+before its layout by one reviewer who had no part in it and was given only
+the requirements and the plan. The reviewer worked the outline, the pins, the
+timing budgets at the slow and fast corners, the clock tree, the grid and the
+placement of the ten SRAMs against the kernel reads and the error broadcast,
+from the plan and the kit's views. No fault of high or medium severity was
+found. The four findings below were faults of the plan's text, and the
+specification now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan gave 16 scan chains of about 650 flops, which makes 10,400
+       flops against 9,689. The clk_cfg chain holds only the front end's
+       flops, about 95.
+     - low
+     - 15 clk_core chains of about 640 flops and one clk_cfg chain of the 90
+       front-end flops.
+     - scan shift check on the routed netlist, which flushes every chain
+   * - C2
+     - The plan said the outline follows the block's rule, which the block's
+       table gives as the 2:1 width or the centre line. For the derivative
+       that rule gives a core 2,536.32 um wide, and the pin gap between the
+       kernel rows would shrink to 70.4 um, less than the 120 um planned
+       for the north pins.
+     - low
+     - The core takes the largest of three widths: 2:1, the two edge rows
+       with the pin gap, and the centre line. flow/floorplan.tcl computes
+       all three, and the edge rows bind.
+     - floorplan check (outline, utilization, macro rows) in CI
+   * - C3
+     - The plan stated no halo at the pin gaps. The gap is 120.32 um and
+       rows narrower than 112.8 um are removed, so any halo over 3.76 um a
+       side removes every row there, and the port registers sit about
+       119 um or more from their pins.
+     - low
+     - The halo is half a channel (20 um), the gaps hold no rows, and the
+       port registers sit below the north kernel row. The budgets allow for
+       the distance.
+     - port budgets in the sign-off timing; floorplan check of halos
+   * - C4
+     - The cell area of the outline table (1,266,703 um2, of which scan
+       140,638 um2) is 16,600 um2 less than synthesis reports, without
+       saying why.
+     - low
+     - The table counts cells without the synthesis buffers, which the flow
+       removes before placement, and counts the tie cells.
+     - floorplan check of the starting utilization in CI
+
+The reviewer recomputed, and found consistent, the outline (3,215,929 um2 of
+core at 63%, 2,586.24 x 1,243.62 um, die 3.386 mm2), the SRAM orientations
+against their LEF pin edges, the 89 north, 34 south and 33 west and east pins
+at their pitches, the 1,180.6 um of centre line free for vertical routes, the
+SRAM read to capture slack (about +0.41 ns at the slow corner before the early
+clock branch), the hold margin at the SRAM inputs that needs the early branch,
+the error broadcast of about 1 mm and the stage transfer across the middle,
+the port budgets, a clock tree of about 9,600 sinks at fanout 8, and the grid's
+drop and currents. It also noted that every flat name carries the prefix
+``u_cfr.``, so a constraint anchored at the block's top would match nothing.
+The constraints name ports only, and the sign-off sdc check on the
+derivative's layout found no unmatched name (runs/cfr_c4_layout.rst).

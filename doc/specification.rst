@@ -587,8 +587,12 @@ clock and strobe pins (north) and the test pins (south). Stream pins sit at
 mid-height on the west and east edges. The read data of each SRAM is
 captured by flip-flops held in a band of 24 um beyond its pin edge.
 
-The outline is derived from the trial synthesis with scan flops, by the same
-rule as the block's (flow/floorplan.tcl):
+The outline is derived from the trial synthesis with scan flops by
+flow/floorplan.tcl. The core takes the largest of three widths: the width of a
+core of 2:1, the two edge rows of kernel SRAMs with the pin gap between them,
+and the centre line of delay-line SRAMs with its channels. The cell area
+leaves out the synthesis buffers, which the flow removes before placement, and
+counts the tie cells.
 
 ===================================================  ======================
 quantity                                             value
@@ -604,8 +608,13 @@ die, with a margin of 20.16 um and 22.68 um          2,626.56 x 1,288.98 um
 die area                                             3.386 mm2
 ===================================================  ======================
 
-The edge rows are wider than a core of 2:1, so the core is 2.08:1. The
-outline is frozen from this derivation on (CFR_FROZEN_CORE in flow/cfr_c4.mk),
+The edge rows are wider than a core of 2:1, so the core is 2.08:1, and the
+centre line (1,525.7 um with its channels) does not bind. The pin gaps between
+the stages' kernel rows are 120.32 um. The rows stop half a channel (20 um)
+short of every macro, and a row piece narrower than a strap pair (112.8 um) is
+removed, so the gaps hold no rows. The registers of the control port, strobe
+and clock roots sit below the north kernel row, about 130 um from their pins,
+which the port budgets allow for. The outline is frozen from this derivation on (CFR_FROZEN_CORE in flow/cfr_c4.mk),
 and the sign-off configuration holds the die area to it.
 
 Clocks, grid and scan are built by the block's scripts. Each clock has its
@@ -613,7 +622,8 @@ own tree from its pin at the north centre, with at most 8 sinks a buffer, and
 the SRAM clock pins join the tree at least two cell levels above their capture
 flops. The grid is the block's, with Metal5 straps over every SRAM and the
 TopMetal1 straps as the supply pins. The 9,689 flops are stitched into 15
-clk_core chains and one clk_cfg chain of about 650 flops each.
+clk_core chains of about 640 flops and one clk_cfg chain of the 90 front-end
+flops.
 
 Test
 ----

@@ -114,8 +114,9 @@ def matches(patterns, name):
 def check(floorplan, placed, config):
     misses = []
     size = sizes({c[1] for c in floorplan.components + placed.components})
-    core = (min(r[0] for r in placed.rows), min(r[1] for r in placed.rows),
-            max(r[2] for r in placed.rows), max(r[3] for r in placed.rows))
+    # rows beside a narrow pin gap are cut away, so the macros on the core edges bound the core too
+    edges = placed.rows + [box(c, size) for c in placed.components if c[1] in (KERNEL, DELAY) and c[2] is not None]
+    core = (min(e[0] for e in edges), min(e[1] for e in edges), max(e[2] for e in edges), max(e[3] for e in edges))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     middle_x, middle_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
 
