@@ -195,7 +195,7 @@ FAST_VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 VIEW_SPEF = $(FINAL_RESULTS)/6_final.spef
-VIEW_ENV = CFR_DB=$(FINAL)/$(LEVEL).odb CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_DIR=$(VIEWS)
+VIEW_ENV = CFR_DB=$(FINAL)/$(LEVEL).odb CFR_SPEF=$(VIEW_SPEF) CFR_NETLIST=$(FINAL)/$(LEVEL).v CFR_VIEW_DIR=$(VIEWS)
 
 # the DEF is read with the flow's own technology LEF, whose via rules it uses
 VIEW_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -207,8 +207,8 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 # helper picked another reference register for clk_core
 define view_sdc
 CFR_DEF=$(FINAL)/$(LEVEL).def CFR_SPEF=$(VIEW_SPEF) CFR_VIEW_LEFS="$(VIEW_LEFS)" CFR_VIEW_LIBS="$($(3))" \
-  CFR_SDC=constraints/cfr_$(1).sdc CFR_VIEW_CORNER=$(2) \
-  CFR_VIEW_SDC=$(VIEWS)/cfr_$(1)_$(2).sdc CFR_VIEW_SLACKS=$(VIEWS)/cfr_$(1)_$(2).slacks \
+  CFR_SDC=constraints/cfr_$(1).sdc CFR_VIEW_MODE=$(1) CFR_VIEW_CORNER=$(2) \
+  CFR_VIEW_SDC=$(VIEWS)/$(LEVEL)_$(1)_$(2).sdc CFR_VIEW_SLACKS=$(VIEWS)/$(LEVEL)_$(1)_$(2).slacks \
   openroad -exit -no_init -no_splash -threads 1 flow/views_sdc.tcl >$(VIEWS)/sdc_$(1)_$(2).log
 endef
 
@@ -218,20 +218,20 @@ views: $(FINAL_STAGE)
 	$(call view_sdc,func,fast,FAST_VIEW_LIBS)
 	$(call view_sdc,shift,slow,SLOW_VIEW_LIBS)
 	$(call view_sdc,shift,fast,FAST_VIEW_LIBS)
-	$(VIEW_ENV) CFR_VIEW_CORNER=slow CFR_VIEW_LIBS="$(SLOW_VIEW_LIBS)" CFR_VIEW_SDC=$(VIEWS)/cfr_func_slow.sdc \
+	$(VIEW_ENV) CFR_VIEW_CORNER=slow CFR_VIEW_LIBS="$(SLOW_VIEW_LIBS)" CFR_VIEW_SDC=$(VIEWS)/$(LEVEL)_func_slow.sdc \
 	  $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/slow.log
-	$(VIEW_ENV) CFR_VIEW_CORNER=fast CFR_VIEW_LIBS="$(FAST_VIEW_LIBS)" CFR_VIEW_SDC=$(VIEWS)/cfr_func_fast.sdc \
+	$(VIEW_ENV) CFR_VIEW_CORNER=fast CFR_VIEW_LIBS="$(FAST_VIEW_LIBS)" CFR_VIEW_SDC=$(VIEWS)/$(LEVEL)_func_fast.sdc \
 	  $(VIEW_TOOL) flow/views.tcl >$(VIEWS)/fast.log
-	cp $(FINAL)/$(LEVEL).gds $(FINAL)/$(LEVEL).v $(VIEWS)/
+	cp $(FINAL)/$(LEVEL).gds $(VIEWS)/
 	cp $(VIEW_SPEF) $(VIEWS)/$(LEVEL).spef
 
 # the views read back as the chip reads them, against the die, the interface and the flat layout
 VIEW_LEF ?= $(VIEWS)/$(LEVEL).lef
-VIEW_TABLE ?= runs/views_timing.rst
+VIEW_TABLE ?= runs/views_timing$(if $(filter cfr,$(LEVEL)),,_$(LEVEL)).rst
 
 .PHONY: check-views
 check-views:
-	python3 scripts/check_views.py --views $(VIEWS) --lef $(VIEW_LEF) --tech-lef $(TECH_LEF) \
+	python3 scripts/check_views.py --top $(LEVEL) --views $(VIEWS) --lef $(VIEW_LEF) --tech-lef $(TECH_LEF) \
 	  --def $(FINAL)/$(LEVEL).def --slow-libs "$(SLOW_VIEW_LIBS)" --fast-libs "$(FAST_VIEW_LIBS)" \
 	  --out $(CHECKS)/views $(if $(VIEW_TABLE),--table $(VIEW_TABLE)) $(VIEW_CHECK_ARGS)
 

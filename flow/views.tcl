@@ -54,7 +54,35 @@ file delete $entry_spef
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name cfr_$::env(CFR_VIEW_CORNER) $::env(CFR_VIEW_DIR)/cfr_$::env(CFR_VIEW_CORNER).lib
-if {$::env(CFR_VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(CFR_VIEW_DIR)/cfr.lef
+set model $::env(CFR_LEVEL)_$::env(CFR_VIEW_CORNER)
+write_timing_model -library_name $model $::env(CFR_VIEW_DIR)/$model.lib
+if {$::env(CFR_VIEW_CORNER) ne "slow"} { exit }
+
+write_abstract_lef -bloat_occupied_layers $::env(CFR_VIEW_DIR)/$::env(CFR_LEVEL).lef
+
+# netlist
+# the flow's netlist leaves out the antenna diodes, while the SPEF loads their pins, so a layout with
+# diodes gets its netlist written again, with them and without the fill and other pinless cells
+set diodes 0
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[[$instance getMaster] getType] eq "CORE_ANTENNACELL"} { incr diodes }
 }
+set netlist $::env(CFR_VIEW_DIR)/$::env(CFR_LEVEL).v
+if {!$diodes} {
+  file copy -force $::env(CFR_NETLIST) $netlist
+  exit
+}
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set type [$master getType]
+    set signals [lsearch -all -not -regexp [lmap term [$master getMTerms] { $term getSigType }] {^(POWER|GROUND)$}]
+    if {$type eq "CORE_ANTENNACELL"} continue
+    if {![llength $signals] || [regexp {^(COVER|RING|PAD_SPACER|CORE_FEEDTHROUGH|CORE_SPACER|CORE_WELLTAP|ENDCAP)} $type]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $netlist
+puts "netlist: $diodes antenna diodes kept, [llength $physical] pinless or physical-only masters left out"

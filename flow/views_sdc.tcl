@@ -145,9 +145,8 @@ foreach port [lsort [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { 
 }
 close $slacks
 
-set mode [regsub {^cfr_(\w+)\.sdc$} [file tail $::env(CFR_SDC)] {\1}]
 set out [open $::env(CFR_VIEW_SDC) w]
-puts $out "# cfr, $mode mode, $::env(CFR_VIEW_CORNER) corner: $::env(CFR_SDC) as signed off, with the port budgets"
+puts $out "# $::env(CFR_LEVEL), $::env(CFR_VIEW_MODE) mode, $::env(CFR_VIEW_CORNER) corner: $::env(CFR_SDC) as signed off, with the port budgets"
 puts $out "# moved from the mean clock arrival of the final layout to the clock's edge at its port"
 dict for {clock arrival} $clock_arrivals {
   puts $out [format "# %s arrives at %.3f ns early and %.3f ns late at %s" $clock [dict get $arrival min] [dict get $arrival max] [dict get $arrival pin]]

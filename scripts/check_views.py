@@ -34,7 +34,7 @@ def run_session(command, script, work, name):
 
 # lef
 
-def lef_session(tech_lef, lef):
+def lef_session(tech_lef, lef, top):
     return f"""read_lef {{{tech_lef}}}
 read_lef {{{lef}}}
 set db [ord::get_db]
@@ -43,8 +43,8 @@ puts "view:\\tdbu\\t[$tech getDbUnitsPerMicron]"
 foreach layer [$tech getLayers] {{
   puts "view:\\tlayer\\t[$layer getName]\\t[$layer getType]"
 }}
-set master [$db findMaster cfr]
-if {{$master eq "NULL"}} {{ error "the LEF has no macro cfr" }}
+set master [$db findMaster {top}]
+if {{$master eq "NULL"}} {{ error "the LEF has no macro {top}" }}
 puts "view:\\tmacro\\t[$master getType]\\t[$master getWidth]\\t[$master getHeight]"
 foreach mterm [$master getMTerms] {{
   set name [$mterm getName]
@@ -172,7 +172,7 @@ def check_lef(records, die, expected, layers, failures, notes):
     return {name: pins[name][0] for name in signal}
 
 
-def check_gds(path, die, failures, notes):
+def check_gds(path, top, die, failures, notes):
     import klayout.db
 
     layout = klayout.db.Layout()
@@ -182,15 +182,15 @@ def check_gds(path, die, failures, notes):
         failures.append(f"gds: {path} can't be read: {error}")
         return
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != ["cfr"]:
-        failures.append(f"gds: top cells {' '.join(tops)}, not cfr alone")
+    if tops != [top]:
+        failures.append(f"gds: top cells {' '.join(tops)}, not {top} alone")
         return
     box = layout.top_cell().dbbox()
     outline = (box.left, box.bottom, box.right, box.top)
     if any(abs(edge - limit) > 0.0005 for edge, limit in zip(outline, die)):
-        failures.append(f"gds: cfr spans {outline} um, the die {tuple(die)} um")
+        failures.append(f"gds: {top} spans {outline} um, the die {tuple(die)} um")
     else:
-        notes.append(f"gds: top cell cfr spans the die, {len(list(layout.each_cell()))} cells")
+        notes.append(f"gds: top cell {top} spans the die, {len(list(layout.each_cell()))} cells")
 
 
 # timing sessions
@@ -204,10 +204,10 @@ PORT_DUMP = """foreach direction {input output} {
 """
 
 
-def flat_session(libs, netlist, spef, sdc, crossings):
+def flat_session(libs, top, netlist, spef, sdc, crossings):
     script = "".join(f"read_liberty {{{lib}}}\n" for lib in libs)
     script += f"""read_verilog {{{netlist}}}
-link_design cfr
+link_design {top}
 read_spef {{{spef}}}
 read_sdc {{{sdc}}}
 puts "view:\\thelper\\t[llength [info commands at_mean_arrival]][llength [info commands mean_clock_arrival]]"
@@ -224,7 +224,7 @@ report_parasitic_annotation -report_unannotated
     return script
 
 
-def model_wrapper(directions):
+def model_wrapper(top, directions):
     buses = {}
     for name, direction in directions.items():
         found = re.match(r"^(\w+)\[(\d+)\]$", name)
@@ -232,20 +232,20 @@ def model_wrapper(directions):
         entry = buses.setdefault(base, [direction, []])
         if index is not None:
             entry[1].append(index)
-    lines = [f"module cfr_chip ({', '.join(sorted(buses))});"]
+    lines = [f"module {top}_chip ({', '.join(sorted(buses))});"]
     for base, (direction, indexes) in sorted(buses.items()):
         width = f"[{max(indexes)}:{min(indexes)}] " if indexes else ""
         lines.append(f"  {'input' if direction == 'INPUT' else 'output'} {width}{base};")
     connections = ", ".join(f".{base}({base})" for base in sorted(buses))
-    lines.append(f"  cfr u_cfr ({connections});")
+    lines.append(f"  {top} u_{top} ({connections});")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
 
-def model_session(libs, model, wrapper, sdc):
+def model_session(libs, top, model, wrapper, sdc):
     script = "".join(f"read_liberty {{{lib}}}\n" for lib in [*libs, model])
     script += f"""read_verilog {{{wrapper}}}
-link_design cfr_chip
+link_design {top}_chip
 read_sdc {{{sdc}}}
 """ + PORT_DUMP
     return script
@@ -300,15 +300,16 @@ def table(header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True, help="the level: top cell, macro and prefix of the views")
     parser.add_argument("--views", required=True, type=Path)
-    parser.add_argument("--lef", type=Path, help="default: VIEWS/cfr.lef")
+    parser.add_argument("--lef", type=Path, help="default: VIEWS/TOP.lef")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--pins", default="flow/pins.tcl")
-    parser.add_argument("--config", default="signoff/cfr.toml")
+    parser.add_argument("--config", help="default: signoff/TOP.toml")
     parser.add_argument("--table", type=Path, help="run record to write, e.g. runs/views_timing.rst")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--only", default="lef,gds,netlist,timing", help="comma-separated parts")
@@ -316,7 +317,9 @@ def main():
     args = parser.parse_args()
 
     views = args.views
-    lef = args.lef or views / "cfr.lef"
+    top = args.top
+    lef = args.lef or views / f"{top}.lef"
+    args.config = args.config or f"signoff/{top}.toml"
     parts = set(args.only.split(","))
     args.out.mkdir(parents=True, exist_ok=True)
     failures = []
@@ -325,13 +328,13 @@ def main():
 
     needed = [lef]
     if "gds" in parts:
-        needed.append(views / "cfr.gds")
+        needed.append(views / f"{top}.gds")
     if parts & {"netlist", "timing"}:
-        needed += [views / "cfr.v", views / "cfr.spef"]
+        needed += [views / f"{top}.v", views / f"{top}.spef"]
     if "timing" in parts:
-        needed += [views / f"cfr_{corner}.lib" for corner in CORNERS]
-        needed += [views / f"cfr_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
-        needed += [views / f"cfr_{mode}_{corner}.slacks" for mode in MODES for corner in CORNERS]
+        needed += [views / f"{top}_{corner}.lib" for corner in CORNERS]
+        needed += [views / f"{top}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+        needed += [views / f"{top}_{mode}_{corner}.slacks" for mode in MODES for corner in CORNERS]
     missing = [str(path) for path in needed if not Path(path).is_file()]
     if missing:
         print("check_views: missing " + " ".join(missing))
@@ -342,7 +345,7 @@ def main():
     die = die_area(args.def_path)
 
     records, problems, _ = run_session(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1"],
-                                       lef_session(args.tech_lef, lef), args.out, "lef")
+                                       lef_session(args.tech_lef, lef, top), args.out, "lef")
     failures += problems
     directions = {}
     if any(record[0] == "macro" for record in records):
@@ -353,17 +356,18 @@ def main():
     sessions = {}
     if parts & {"netlist", "timing"}:
         sta = ["sta", "-no_init", "-no_splash", "-exit"]
-        wrapper = args.out / "cfr_chip.v"
-        wrapper.write_text(model_wrapper(directions))
+        wrapper = args.out / f"{top}_chip.v"
+        wrapper.write_text(model_wrapper(top, directions))
         jobs = {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             for corner in CORNERS:
                 for mode in MODES if "timing" in parts else ("func",):
-                    script = flat_session(libs[corner], views / "cfr.v", views / "cfr.spef",
-                                          views / f"cfr_{mode}_{corner}.sdc", mode == "func")
+                    script = flat_session(libs[corner], top, views / f"{top}.v", views / f"{top}.spef",
+                                          views / f"{top}_{mode}_{corner}.sdc", mode == "func")
                     jobs[("flat", mode, corner)] = pool.submit(run_session, sta, script, args.out, f"flat_{mode}_{corner}")
                 if "timing" in parts:
-                    script = model_session(libs[corner], views / f"cfr_{corner}.lib", wrapper, views / f"cfr_func_{corner}.sdc")
+                    script = model_session(libs[corner], top, views / f"{top}_{corner}.lib", wrapper,
+                                           views / f"{top}_func_{corner}.sdc")
                     jobs[("model", "func", corner)] = pool.submit(run_session, sta, script, args.out, f"model_{corner}")
             for key, job in jobs.items():
                 records, problems, text = job.result()
@@ -393,7 +397,7 @@ def main():
             notes.append(f"spef: instances that the netlist lacks: {' '.join(strangers)}")
 
     if "gds" in parts:
-        check_gds(views / "cfr.gds", die, failures, notes)
+        check_gds(views / f"{top}.gds", top, die, failures, notes)
 
     if "timing" in parts:
         timing(args, sessions, failures, notes)
@@ -423,7 +427,7 @@ def timing(args, sessions, failures, notes):
                 failures.append(f"sdc {mode} {corner}: the sign-off helper is defined after reading the stand-alone SDC")
             flat = port_slacks(records)
             signed = {}
-            for line in (views / f"cfr_{mode}_{corner}.slacks").read_text().splitlines():
+            for line in (views / f"{args.top}_{mode}_{corner}.slacks").read_text().splitlines():
                 name, setup, hold = line.split("\t")
                 signed[name] = (slack(setup), slack(hold))
             largest = 0.0
@@ -443,7 +447,7 @@ def timing(args, sessions, failures, notes):
     for corner in CORNERS:
         flat = port_slacks(sessions[("flat", "func", corner)][0])
         model = port_slacks(sessions[("model", "func", corner)][0])
-        constant = constant_ports(views / f"cfr_func_{corner}.sdc")
+        constant = constant_ports(views / f"{args.top}_func_{corner}.sdc")
         groups = {}
         for name, (direction, setup, hold) in flat.items():
             if name in constant or name.startswith("clk_"):
@@ -526,7 +530,7 @@ def write_table(args, standalone_rows, model_rows, crossing_rows, failures):
         "Crossings left out of the models",
         "--------------------------------",
         "",
-        "The crossings of signoff/cfr.toml are bounded by set_max_delay -ignore_clock_latency. Those between",
+        f"The crossings of {args.config} are bounded by set_max_delay -ignore_clock_latency. Those between",
         "clk_cfg and clk_core lie inside the block and have no arc in a timing model. The reset pins' bound is",
         "written into the model as a check against the clock pin, which takes the clock insertion off the path,",
         "so the model reads it optimistic by about that insertion and the check leaves these two ports out of the",
@@ -537,7 +541,7 @@ def write_table(args, standalone_rows, model_rows, crossing_rows, failures):
         "-----------",
         "",
         "The models are written from the functional constraints, so scan shift is compared only between the",
-        "stand-alone and the signed-off SDC. Every figure comes from the nominal extraction in cfr.spef, not from",
+        f"stand-alone and the signed-off SDC. Every figure comes from the nominal extraction in {args.top}.spef, not from",
         "the sign-off command's own extraction at each corner.",
         "",
         "Outcome",
