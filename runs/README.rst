@@ -33,6 +33,9 @@ signoff_1v1v1   whole run, frozen design   +0.457    0.000     +0.063      0    
 signoff_1v1v1   whole run, the change      +0.446    0.000     +0.063      22 tracks        0             not read
 release_1v1v1   make signoff, frozen       +0.457    0.000     +0.063      0                0             not read
 release_1v1v1   make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
+c4_placement    detailed placement         +0.403    0.000     not timed   not routed       not run       2,096,660
+c4_route_first  detailed route and GDS     +0.385    0.000     +0.092      0                0             2,128,720
+c4_layout       sign-off layout checks     +0.259    0.000     +0.075      0                0             2,128,720
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -70,3 +73,6 @@ Records of the runs that decided something:
   release run of ``make signoff`` on the 1.1 release commit)
 - ``signoff_1v1v1.rst``, the two sign-off configurations of release 1.1.1, the frozen design and
   the change, in the working tree and in the release run
+- ``cfr_c4_trial_synthesis.rst``, the trial synthesis of the four-CPG derivative and its outline
+- ``cfr_c4_layout.rst``, the derivative's first placement, route and layout checks (c4_placement,
+  c4_route_first, c4_layout)
