@@ -13,7 +13,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place cts route gds eco picture signoff early check-floorplan test ci clean \
   check-latency check-reset check-scan check-grid-current equiv layout-checks views \
   check-release-layout check-release-layout-bad eco-map eco-tree eco-synth eco-test eco-equiv \
-  signoff-frozen signoff-eco
+  signoff-frozen signoff-eco signoff-c4 ci-block ci-c4
 
 all: place
 
@@ -261,10 +261,12 @@ NETLIST ?= $(BUILD)/synth/$(LEVEL).v
 equiv: synth
 	$(EQUIVALENCE)
 
-# the whole sign-off on a clean rebuild: the frozen design and the change, each with its own
-# configuration and side by side, then the project's own checks on both
+# the whole sign-off on a clean rebuild: the frozen design, the change and the derivative, each
+# with its own configuration and two at a time, then the project's own checks on each
 signoff: eco
-	$(MAKE) --no-print-directory -j2 -O signoff-frozen signoff-eco
+	$(MAKE) --no-print-directory -j1 c4-tree c4-tree-bad
+	$(C4_LEVEL) gds
+	$(MAKE) --no-print-directory -j2 -O signoff-frozen signoff-eco signoff-c4
 	$(MAKE) check-release-layout check-release-layout-bad eco-tree-bad
 	$(MAKE) check-floorplan check-floorplan-bad clock-report
 	$(MAKE) check-latency
@@ -277,6 +279,11 @@ signoff: eco
 	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/eco/$(LEVEL).v CHECKS=$(ECO_CHECKS)
 	$(MAKE) equiv NETLIST=$(BUILD)/gds/$(LEVEL).v
 	$(MAKE) eco-equiv
+	$(C4_LEVEL) check-floorplan clock-report
+	$(C4_LEVEL) check-latency LATENCY_TREE=build/cfr_c4/tree
+	$(C4_LEVEL) check-grid-current SIGNOFF_RUN=build/signoff/cfr_c4
+	$(MAKE) -j1 c4-check-scan c4-check-reset C4_NETLIST=build/cfr_c4/gds/cfr_c4.v
+	$(C4_LEVEL) equiv NETLIST=build/cfr_c4/gds/cfr_c4.v
 
 # seven cores each, so that the two runs share the machine
 SIGNOFF_ARGS ?= -j 7
@@ -287,10 +294,18 @@ signoff-frozen:
 signoff-eco:
 	signoff run signoff/cfr_$(ECO_NAME).toml --out build/signoff/cfr_$(ECO_NAME) $(SIGNOFF_ARGS)
 
-# layout checks of the sign-off command on the routed change, as CI runs them
-layout-checks: eco
-	signoff run signoff/cfr_$(ECO_NAME).toml --only slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna,placement,macros,grid,frozen \
-	  --out build/signoff-layout
+signoff-c4:
+	signoff run signoff/cfr_c4.toml --out build/signoff/cfr_c4 $(SIGNOFF_ARGS)
+
+# layout checks of the sign-off command on the final layout, as CI runs them: the block's change
+# with its frozen layout, or a derivative
+LAYOUT_CHECKS = slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna,placement,macros,grid
+layout-checks: $(FINAL_STAGE)
+ifeq ($(LEVEL),cfr)
+	signoff run signoff/cfr_$(ECO_NAME).toml --only $(LAYOUT_CHECKS),frozen --out build/signoff-layout
+else
+	signoff run signoff/$(LEVEL).toml --only $(LAYOUT_CHECKS) --out build/signoff-layout-$(LEVEL)
+endif
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk \
@@ -337,12 +352,27 @@ check-scan:
 check-grid-current:
 	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
 
-# what CI runs on every landing
-ci: test eco-tree-bad eco-test check-latency check-reset check-floorplan check-floorplan-bad early
-	$(MAKE) layout-checks
-	$(MAKE) check-release-layout check-release-layout-bad
-	$(MAKE) eco-equiv
-	$(MAKE) check-scan
+# what CI runs on every landing: the block and the derivative side by side, each in its own order
+ci:
+	$(MAKE) --no-print-directory -j2 -Oline ci-block ci-c4
+
+ci-block:
+	$(MAKE) -j1 test eco-tree-bad eco-test check-latency check-reset check-floorplan check-floorplan-bad early
+	$(MAKE) -j1 layout-checks
+	$(MAKE) -j1 check-release-layout check-release-layout-bad
+	$(MAKE) -j1 eco-equiv
+	$(MAKE) -j1 check-scan
+
+C4_LEVEL = $(MAKE) -j1 LEVEL=cfr_c4 BUILD=build/cfr_c4
+
+ci-c4:
+	$(MAKE) -j1 c4-test c4-tree-bad
+	$(C4_LEVEL) check-latency LATENCY_TREE=build/cfr_c4/tree
+	$(C4_LEVEL) check-floorplan early
+	$(C4_LEVEL) layout-checks
+	$(C4_LEVEL) equiv NETLIST=build/cfr_c4/gds/cfr_c4.v
+	$(MAKE) -j1 c4-check-reset c4-check-scan C4_NETLIST=build/cfr_c4/gds/cfr_c4.v
 
 clean:
 	rm -rf $(BUILD)
+include variants/cfr_c4/rules.mk

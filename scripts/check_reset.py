@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a netlist bench in four states")
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--bench-dir", default="tests/tb", type=Path, help="folder of the netlist benches, such as a patched copy's")
     args = parser.parse_args()
 
     if not args.netlist.is_file():
@@ -20,7 +21,7 @@ def main():
         return 1
 
     log = args.out / "reset.log"
-    passed, lines = run_bench(args.simulator, [args.netlist, "tests/tb/cfr_reset_tb.sv"], "cfr_reset_tb", log)
+    passed, lines = run_bench(args.simulator, [args.netlist, args.bench_dir / "cfr_reset_tb.sv"], "cfr_reset_tb", log)
     for line in lines:
         if line.startswith("cfr_reset_tb:"):
             print(line)

@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a netlist bench in four states")
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--bench-dir", default="tests/tb", type=Path, help="folder of the netlist benches, such as a patched copy's")
     args = parser.parse_args()
 
     if not args.netlist.is_file():
@@ -172,7 +173,7 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "pattern.hex").write_text("".join(f"{word:04x}\n" for word in pattern))
     log = args.out / "shift.log"
-    finished, lines = run_bench(args.simulator, [args.netlist, "tests/tb/cfr_scan_tb.sv"], "cfr_scan_tb", log,
+    finished, lines = run_bench(args.simulator, [args.netlist, args.bench_dir / "cfr_scan_tb.sv"], "cfr_scan_tb", log,
                                 ["-G", f"CYCLES={cycles}", f"+pattern={args.out / 'pattern.hex'}"], last="shift end")
     observed = [line.split()[2] for line in lines if re.match(r"^shift \d+ [01xz]{16}$", line)]
     if not finished or len(observed) != cycles:
