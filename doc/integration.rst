@@ -282,3 +282,75 @@ final netlist are byte for byte those of the release 1.1 run, with the GDS
 equal in geometry (runs/signoff_1v1v1.rst). ``make views`` at the release
 commit built the views of the same layout, and ``make check-views`` read them
 back without a problem.
+
+Four-CPG derivative
+-------------------
+
+``cfr_c4`` is the same function at four CPGs a stage, with ten SRAMs, for a
+chip that needs a smaller macro (specification, Four-CPG derivative). Its
+ports, their behaviour, the clocks, the modes, the port budgets, the latency
+of 296 cycles and the constraint files are those of ``cfr``, and the ID
+register reads 0xCF520204. Everything in the sections above holds for it,
+apart from the figures in this section. ``make LEVEL=cfr_c4 views`` builds
+its views into build/cfr_c4/views/ under the names cfr_c4.gds, cfr_c4.lef,
+cfr_c4_slow.lib, cfr_c4_fast.lib, cfr_c4.v, cfr_c4.spef and
+cfr_c4_MODE_CORNER.sdc, and ``make LEVEL=cfr_c4 check-views`` reads them back
+(runs/views_timing_cfr_c4.rst). The netlist view keeps the seven antenna
+diodes of the layout, because the SPEF loads their pins.
+
+The die is 2,626.56 x 1,288.98 um (3.386 mm2), with the core 20.16 um inside
+it at the west and east and 22.68 um at the south and north. The pins have
+the block's shapes, layers, edges and order, and sit at these positions,
+read from the final DEF in um from the die's south-west corner:
+
+================  =====  =====  ======  =================
+pins              count  edge   layer   range (um)
+================  =====  =====  ======  =================
+s_axis_tdata      32     west   Metal3  y 604.38-682.50
+s_axis_tvalid     1      west   Metal3  y 685.02
+m_axis_tdata      32     east   Metal3  y 604.38-682.50
+m_axis_tvalid     1      east   Metal3  y 685.02
+cfg_addr          16     north  Metal2  x 1271.04-1285.44
+cfg_wdata         32     north  Metal2  x 1286.40-1316.16
+cfg_we, cfg_req   2      north  Metal2  x 1317.12-1318.08
+rst_cfg_n         1      north  Metal2  x 1319.04
+clk_cfg           1      north  Metal2  x 1320.00
+clk_core          1      north  Metal2  x 1320.96
+rst_core_n        1      north  Metal2  x 1321.92
+win_strobe        1      north  Metal2  x 1322.88
+cfg_ack, cfg_err  2      north  Metal2  x 1323.84-1324.80
+cfg_rdata         32     north  Metal2  x 1325.76-1355.52
+scan_in           16     south  Metal2  x 1297.44-1311.84
+test_mode         1      south  Metal2  x 1312.80
+scan_en           1      south  Metal2  x 1313.76
+scan_out          16     south  Metal2  x 1314.72-1329.12
+================  =====  =====  ======  =================
+
+VDD and VSS are on 26 TopMetal1 straps each, at the block's pitch, and the
+chip feeds them as it feeds the block's. The sign-off drop is 2.39 mV on VDD
+and 2.36 mV on VSS (0.20% each), and the grid current check finds at most 68%
+of the limit, on the Metal4 supply pins of stage one's delay-line SRAM
+(runs/cfr_c4_signoff.rst).
+
+The clock figures of the final layout, from ``make LEVEL=cfr_c4 clock-report``:
+
+=========  ========  ===================  =====  =========================  ========
+corner     clock     sinks                count  insertion, min-max (ns)    skew (ns)
+=========  ========  ===================  =====  =========================  ========
+slow       clk_core  port registers          67  1.319 - 1.343              0.025
+slow       clk_core  SRAM clock pins         12  0.757 - 1.246              0.489
+slow       clk_core  all sinks             9611  0.757 - 1.484              0.727
+slow       clk_cfg   port registers          84  0.315 - 0.328              0.014
+fast       clk_core  port registers          67  0.568 - 0.594              0.027
+fast       clk_core  SRAM clock pins         12  0.336 - 0.546              0.209
+fast       clk_core  all sinks             9611  0.336 - 0.651              0.314
+fast       clk_cfg   port registers          84  0.135 - 0.141              0.006
+=========  ========  ===================  =====  =========================  ========
+
+The derivative draws 67.9 mW at the typical corner on the sustained
+workload, under the same conditions as the block's figure above, of which the
+ten SRAMs take 21.7 mW and the clock network 12.4 mW (runs/cfr_c4_signoff.rst).
+
+In scan shift, sixteen chains run from scan_in[i] to scan_out[i]. Chains 0
+to 14 hold 639 to 642 clk_core flops each and chain 15 the 90 clk_cfg flops,
+9,689 in all, so a load takes 642 shift cycles.
