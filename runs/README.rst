@@ -36,7 +36,7 @@ release_1v1v1   make signoff, the change   +0.446    0.000     +0.063      22 tr
 c4_placement    detailed placement         +0.403    0.000     not timed   not routed       not run       2,096,660
 c4_route_first  detailed route and GDS     +0.385    0.000     +0.092      0                0             2,128,720
 c4_layout       sign-off layout checks     +0.259    0.000     +0.075      0                0             2,128,720
-c4_signoff      every check, in parts      +0.259    0.000     +0.086      0                0             not read
+c4_signoff      every check, in parts      +0.259    0.000     +0.075      0                0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the

@@ -38,6 +38,10 @@ The worst path of each check, mode and corner, from extracted parasitics with 5%
    setup/shift/slow_1p08V_125C  5.4408 ns   u_cfr.u_regs.read_data_q[4]$_DFFE_PP_/Q to u_cfr.u_cfg_port.cfg_rdata_q[4]$_DFFE_PP0P_/D
    hold/shift/fast_1p32V_m40C   0.08603 ns  u_cfr.u_stage1.u_delay.write_data[25]$_DFF_PP0_/Q to u_cfr.u_stage1.u_delay.u_ram.u_sram/A_DIN[25]
 
+The sign-off figure hold_slack_ns, 0.0746 ns, is the removal check of rst_cfg_n into the front
+end's reset synchronizer in shift mode at the fast corner, which the table of runs gives as the
+worst hold.
+
 The setup path is the error's split multiply in stage one's detector, a full cycle of logic. Hold
 binds at the delay-line SRAM's data inputs, whose hold requirement the early SRAM clock branch
 leaves at the fast corner. The allocator loop kept +1.668 ns in the flow's routed timing.
