@@ -37,6 +37,7 @@ c4_placement    detailed placement         +0.403    0.000     not timed   not r
 c4_route_first  detailed route and GDS     +0.385    0.000     +0.092      0                0             2,128,720
 c4_layout       sign-off layout checks     +0.259    0.000     +0.075      0                0             2,128,720
 c4_signoff      every check, in parts      +0.259    0.000     +0.075      0                0             not read
+c4_record       whole sign-off run         +0.259    0.000     +0.075      0                0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -78,4 +79,5 @@ Records of the runs that decided something:
 - ``cfr_c4_layout.rst``, the derivative's first placement, route and layout checks (c4_placement,
   c4_route_first, c4_layout)
 - ``cfr_c4_signoff.rst``, every sign-off check of the derivative in the working tree, with the
-  worst paths, power, drop, grid current and the own checks (c4_signoff)
+  worst paths, power, drop, grid current and the own checks (c4_signoff), and the whole run that
+  wrote its figures to runs/signoff.csv (c4_record)

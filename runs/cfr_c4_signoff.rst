@@ -2,9 +2,10 @@ cfr_c4_signoff
 ==============
 
 The derivative's routed layout (runs/cfr_c4_layout.rst) was judged by every check of
-signoff/cfr_c4.toml in the working tree before the release run, in five runs of parts of the
-command, since the patched copy's tests were still being extended. The whole run of the release
-is recorded in runs/release_1v2.rst.
+signoff/cfr_c4.toml in the working tree before the release run, first in five runs of parts of
+the command (c4_signoff), since the patched copy's tests were still being extended, and then in
+one whole run with ``--record`` (c4_record, below). The whole run of the release is recorded in
+runs/release_1v2.rst.
 
 ==========================================================  ====================  ==========
 run                                                         checks                verdict
@@ -78,3 +79,29 @@ hand-off views read back                    pass (runs/views_timing_cfr_c4.rst)
 
 The rtl check proves 30,053 of 31,659 compare points and rests 1,606 on 20,000 random cycles
 (the stage detectors' squares among them), as for the block.
+
+Whole run with the record (c4_record)
+-------------------------------------
+
+The first release run of ``make signoff`` (clean clone of 19f4ed5) stopped at the derivative's
+record check, the only one of its 31 that failed::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cfr_c4: run once with --record, and commit it
+   SIGNOFF FAIL cfr_c4 (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+The runs in parts above wrote no figures, so runs/signoff.csv held only the block's rows. One whole
+run, ``signoff run signoff/cfr_c4.toml --out build/signoff/cfr_c4 -j 14 --record``, on the
+working tree of that commit and its layout, took 45 minutes (drc 45 of them) and wrote the
+derivative's sixteen figures::
+
+   SIGNOFF PASS cfr_c4: 30 passed; not applicable: frozen, rebuilt, levels, record
+   figures: bench_latency_cycles=296 bench_throughput_pct=100 synth_cells=80447
+   die_area_um2=3.3856e+06 core_area_um2=2.5515e+06 cell_area_um2=1.3694e+06
+   wire_length_um=3.8043e+06 power_mw=67.887 period_ns=6.51 setup_slack_ns=0.25856
+   hold_slack_ns=0.074602 timed_endpoints=60008 exceptions=12 excepted_endpoints=354
+   max_delays_ns=6.5 latency_spread_cycles=0
+
+The line equals, figure for figure, the one that the stopped release run printed, and its
+slacks, power and die area are those of the parts above. record is not applicable in the run that writes the file; the next release run
+compares against it.

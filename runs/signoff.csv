@@ -31,3 +31,19 @@ cfr_1v1,setup_slack_ns,0.446305
 cfr_1v1,synth_cells,93875
 cfr_1v1,timed_endpoints,67191
 cfr_1v1,wire_length_um,4.72448e+06
+cfr_c4,bench_latency_cycles,296
+cfr_c4,bench_throughput_pct,100
+cfr_c4,cell_area_um2,1.36939e+06
+cfr_c4,core_area_um2,2.55153e+06
+cfr_c4,die_area_um2,3.38558e+06
+cfr_c4,excepted_endpoints,354
+cfr_c4,exceptions,12
+cfr_c4,hold_slack_ns,0.074602
+cfr_c4,latency_spread_cycles,0
+cfr_c4,max_delays_ns,6.5
+cfr_c4,period_ns,6.51
+cfr_c4,power_mw,67.8872
+cfr_c4,setup_slack_ns,0.258563
+cfr_c4,synth_cells,80447
+cfr_c4,timed_endpoints,60008
+cfr_c4,wire_length_um,3.80429e+06
