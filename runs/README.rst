@@ -38,6 +38,9 @@ c4_route_first  detailed route and GDS     +0.385    0.000     +0.092      0    
 c4_layout       sign-off layout checks     +0.259    0.000     +0.075      0                0             2,128,720
 c4_signoff      every check, in parts      +0.259    0.000     +0.075      0                0             not read
 c4_record       whole sign-off run         +0.259    0.000     +0.075      0                0             not read
+release_1v2     make signoff, frozen       +0.457    0.000     +0.063      0                0             not read
+release_1v2     make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
+release_1v2     make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -81,3 +84,5 @@ Records of the runs that decided something:
 - ``cfr_c4_signoff.rst``, every sign-off check of the derivative in the working tree, with the
   worst paths, power, drop, grid current and the own checks (c4_signoff), and the whole run that
   wrote its figures to runs/signoff.csv (c4_record)
+- ``release_1v2.rst``, the release run of ``make signoff`` on the 1.2 release commit: the three
+  configurations, their slacks, main figures and the own checks
