@@ -283,6 +283,15 @@ equal in geometry (runs/signoff_1v1v1.rst). ``make views`` at the release
 commit built the views of the same layout, and ``make check-views`` read them
 back without a problem.
 
+Changes from release 1.1.1
+--------------------------
+
+Release 1.2 leaves the block's macro as it is and adds the derivative of the
+next section. In the release run 1.2 the change's DEF and final netlist came
+out byte for byte those of release 1.1 again, and ``make views`` and
+``make check-views`` rebuilt and read back the views of both macros
+(runs/release_1v2.rst).
+
 Four-CPG derivative
 -------------------
 
