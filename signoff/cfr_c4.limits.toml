@@ -98,3 +98,9 @@ max = 300
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline frozen at the derivative freeze: die 2626.56 x 1288.98 um
+[[goal]]
+figure = "die_area_um2"
+min = 3385000
+max = 3386000

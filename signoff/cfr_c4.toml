@@ -102,9 +102,3 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "in test mode the reset pins drive the registers directly, held inactive by the tester during shift"
 
-# outline frozen at the derivative freeze: die 2626.56 x 1288.98 um, from 63% starting utilization
-# at about 2:1 (specification, Four-CPG derivative)
-[[goal]]
-figure = "die_area_um2"
-min = 3385000
-max = 3386000
