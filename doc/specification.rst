@@ -625,6 +625,109 @@ TopMetal1 straps as the supply pins. The 9,689 flops are stitched into 15
 clk_core chains of about 640 flops and one clk_cfg chain of the 90 front-end
 flops.
 
+Power recovery
+--------------
+
+Revision 1.3 is a new implementation of release 1.1 that draws less power and
+changes nothing that the chip sees: function, latency, ports, register map, ID
+value, outline and pin positions are release 1.1's, and the same testbench and
+vectors apply. It is built from the frozen RTL with the release 1.1 patches and
+its own patch (variants/cfr_1v3), laid out anew at the block's outline by the
+block's scripts, and signed off by signoff/cfr_1v3.toml.
+
+Target. Release 1.1 draws 71.5 mW on the sustained workload at the typical
+corner, as the sign-off command measures it with the gate-level activity of
+the workload run and extracted parasitics. The revision must draw at most
+0.9 x 71.5 = 64.35 mW, and the configuration holds power_mw to 64.3 mW. The
+workload, its vectors, the period and the corner are release 1.1's.
+
+Where the power goes. The analysis of release 1.1's layout (runs/power_1v1.rst)
+gives registers 33.6 mW, SRAMs 22.1 mW, the clock network 14.0 mW,
+combinational logic 1.8 mW and leakage 0.02 mW. Nearly all register and clock
+power is clock-pin power: a scan flop on the free-running clock draws 6.6 uW
+whether or not its data changes, and a clock leaf buffer with its eight flops
+about 16 uW. 2,967 registers on the free-running clock change on fewer than 1%
+of the edges and draw 18.6 mW. The savings therefore come from stopping the
+clock of register groups that hold, together with the leaf buffers behind
+them.
+
+Measures. Each group below gets its own clock gate (the ``cfr_clock_gate``
+wrapper, an ``sg13g2_slgcp_1``). The registers keep their own enables, so a
+gate that opens more often than needed changes nothing but power. Every gate is
+also open while its domain's reset is asserted, so the asynchronous reset is
+seen in every simulator and in every start state.
+
+===============================  ==========================================  =====================  ============
+group                            enable of the gate                          registers              expected
+===============================  ==========================================  =====================  ============
+scale table, each stage          scale write strobe of the stage             768 a stage            5.5 mW
+control registers, access        synchronized request, or sequencer busy     access, host request,  1.2 mW
+                                                                             read data, shadows
+control registers, window        strobe, or an uncancelled peak              settings in force,     0.7 mW
+                                                                             counts and snapshots
+tracker, strobe                  strobe                                      snapshots, committed   0.6 mW
+                                                                             budgets and ratio
+tracker, shadow divider          budget write, or the divider busy           shadow divider         0.6 mW
+host access, each stage          host request, host pipeline busy, or the    held request, scale    0.8 mW
+                                 answer valid                                read, answer
+===============================  ==========================================  =====================  ============
+
+The expected savings are the groups' register power in the analysis, plus
+their leaf buffers at one per eight flops, times the share of the workload in
+which the gate is closed: nearly all of it for the table, the window and the
+tracker, and about half for the control registers, since the handshake is busy
+for 57% of the workload. Together they come to about 9.4 mW, which gives about
+62 mW, 1.8 mW under the goal.
+
+Not taken in this step, each for the reason given:
+
+* The delay-line SRAMs (18.3 mW) are written and read in every cycle, so
+  their enables can't drop. The kernel SRAMs are enabled only while their CPG
+  plays or the host loads them already.
+* Operand isolation acts on combinational power, 2.5% of the total.
+* Leakage is 0.03% of the total at the typical corner, so swapping cells by
+  threshold or size for leakage gains nothing measurable.
+* The stage's settings pipelines (1.2 mW), the broadcast registers between
+  allocations (3.2 mW) and the delay line's valid pipeline (1.7 mW) hold for
+  most cycles too. The first needs a change-detect enable, the second an
+  enable from the allocator loop, which sets the clock, and the third holds the
+  valid bit of every sample in flight. They are the next measures if the
+  first ones fall short.
+
+Timing. Each gate's enable comes from a register of its own domain, through at
+most a comparator and an OR, and must set up at the gate's latch before the
+rising edge at the gate, which comes earlier than at the registers by the
+insertion delay of the branch behind it (about 0.3 ns at the slow corner). The
+sign-off command times it as a gating check at every corner with uncertainty
+and 5% derates. The allocator loop takes no new load. The tree builder builds
+one branch behind each gate, so the leaf buffers of a closed gate stop as
+well. Hold at the fast corner is repaired by the flow as before.
+
+Scan. The gates take their test enable from ``scan_en``, as the CPGs' gates
+do, so every gate is open in scan shift and the gated flops stay on the chains
+that placement stitches. In capture a gate follows its enable, as the CPGs'
+gates do.
+
+Kernel loading, bypass and resets. Kernel and scale-table loading runs
+through the host access gate of the stage, which opens with the host request
+and stays open until the stage's answer has cleared, and the scale table's
+gate opens with the table write strobe, one cycle before the entry is written.
+Bypass entry and exit change the settings in force only at a strobe, and the
+window gate is open in that cycle. A reset of either domain opens every gate
+of the core for its length, and the gated registers take their reset values
+as before. The first cycle after a reset sees the reset values.
+
+Spare cells. The base layers carry spare gates so that a later functional fix
+can be made in the metal layers alone. Likely fixes are an inverted or missing
+term in a decode or an enable, a missing AND or OR term, a wrong select, and a
+weak net. Each group holds two inverters, a buffer, two NAND2, two NOR2, an
+AOI21, an OAI21, a MUX2 and an XOR2, with every input on a tie-low cell. The
+groups stand at the points of an 8 x 4 grid over the core, each more than 30 um
+from a macro, and are placed after global placement and legalized with the
+logic. They carry no flop: a spare flop needs a clock branch and a place on a
+scan chain, and one left unclocked is a register with no clock for the
+sign-off command.
+
 Test
 ----
 
