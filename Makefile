@@ -1,7 +1,11 @@
 # the level: the block cfr, or a derivative with its own folder under variants/
 LEVEL ?= cfr
-DESIGN_JSON = $(if $(filter cfr,$(LEVEL)),design.json,variants/$(LEVEL)/design.json)
-BUILD ?= build/$(LEVEL)
+# a revision of the block (1v3): a patched copy with its own layout at the block's outline
+REVISION ?=
+CONFIG = $(if $(REVISION),cfr_$(REVISION),$(LEVEL))
+DESIGN_JSON = $(if $(filter cfr,$(CONFIG)),design.json,variants/$(CONFIG)/design.json)
+BUILD ?= build/$(CONFIG)
+export CFR_REVISION = $(REVISION)
 FLOW_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base
 RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])' 2>/dev/null)
 export CFR_LEVEL = $(LEVEL)
@@ -35,7 +39,8 @@ SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/cfr_func.sdc $(SETTINGS)
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(LEVEL).v constraints/cfr_func.sdc constraints/cfr_flow.sdc flow/config.mk flow/$(LEVEL).mk \
   flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/pdn.tcl $(SETTINGS)
-PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha256 flow/config.mk flow/$(LEVEL).mk flow/scan_stitch.tcl flow/report_timing.tcl $(SETTINGS)
+PLACE_INPUTS = $(BUILD)/floorplan/inputs.sha256 flow/config.mk flow/$(LEVEL).mk flow/scan_stitch.tcl flow/report_timing.tcl \
+  $(if $(REVISION),flow/spare_cells.tcl) $(SETTINGS)
 CTS_INPUTS = $(BUILD)/place/inputs.sha256 flow/config.mk flow/$(LEVEL).mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl $(SETTINGS)
 ROUTE_INPUTS = $(BUILD)/cts/inputs.sha256 flow/config.mk flow/$(LEVEL).mk flow/fastroute.tcl $(SETTINGS)
 GDS_INPUTS = $(BUILD)/route/inputs.sha256 flow/config.mk flow/$(LEVEL).mk $(SETTINGS)
@@ -114,13 +119,18 @@ ECO_TREE = $(BUILD)/eco-tree
 ECO_SYNTH = $(BUILD)/eco-synth
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(ECO)/design.json"))["files"])' 2>/dev/null)
 
-# a hunk that does not apply exactly, offsets aside, stops the build
-eco-tree:
-	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	rsync -a --exclude __pycache__ --exclude .pytest_cache rtl model tests $(ECO_TREE)/
-	for patch in $(ECO)/*.patch; do \
-	  patch -d $(ECO_TREE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s <$$patch || exit 1; \
+# a copy of rtl/, model/ and tests/ in $(1) with the patches $(2) applied in order, where a hunk
+# that does not apply exactly, offsets aside, stops the build
+define patched_copy
+	rm -rf $(1) && mkdir -p $(1)
+	rsync -a --exclude __pycache__ --exclude .pytest_cache rtl model tests $(1)/
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s <$$patch || exit 1; \
 	done
+endef
+
+eco-tree:
+	$(call patched_copy,$(ECO_TREE),$(ECO)/*.patch)
 	test -n "$(ECO_RTL_FILES)" && ls $(ECO_RTL_FILES) >/dev/null
 
 # a patch whose context does not match must stop the copy
@@ -168,9 +178,9 @@ eco: gds eco-synth
 
 # the final layout, which the views, the pictures and the sign-off take: the block's change order,
 # or a derivative's routed layout
-FINAL_STAGE = $(if $(filter cfr,$(LEVEL)),eco,gds)
+FINAL_STAGE = $(if $(filter cfr,$(CONFIG)),eco,gds)
 FINAL = $(BUILD)/$(FINAL_STAGE)
-FINAL_RESULTS = $(if $(filter cfr,$(LEVEL)),$(ECO_RESULTS),$(FLOW_RESULTS))
+FINAL_RESULTS = $(if $(filter cfr,$(CONFIG)),$(ECO_RESULTS),$(FLOW_RESULTS))
 
 # map of the cells that the engineering change order added and removed
 eco-map: doc/eco_$(ECO_NAME).svg
@@ -178,7 +188,7 @@ doc/eco_$(ECO_NAME).svg: eco scripts/eco_map.py
 	python3 scripts/eco_map.py --start $(BUILD)/gds/$(LEVEL).def --final $(FINAL)/$(LEVEL).def --lef $(CELL_LEFS) --svg $@
 
 # picture of the routed block for the documents
-PICTURE = doc/$(if $(filter cfr,$(LEVEL)),layout,layout_$(LEVEL)).png
+PICTURE = doc/$(if $(filter cfr,$(CONFIG)),layout,layout_$(CONFIG)).png
 picture: $(PICTURE)
 $(PICTURE): $(FINAL_STAGE) flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen CFR_DEF=$(FINAL)/$(LEVEL).def CFR_IMAGE=$@ \
@@ -227,7 +237,7 @@ views: $(FINAL_STAGE)
 
 # the views read back as the chip reads them, against the die, the interface and the flat layout
 VIEW_LEF ?= $(VIEWS)/$(LEVEL).lef
-VIEW_TABLE ?= runs/views_timing$(if $(filter cfr,$(LEVEL)),,_$(LEVEL)).rst
+VIEW_TABLE ?= runs/views_timing$(if $(filter cfr,$(CONFIG)),,_$(CONFIG)).rst
 
 .PHONY: check-views
 check-views:
@@ -301,10 +311,10 @@ signoff-c4:
 # with its frozen layout, or a derivative
 LAYOUT_CHECKS = slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna,placement,macros,grid
 layout-checks: $(FINAL_STAGE)
-ifeq ($(LEVEL),cfr)
+ifeq ($(CONFIG),cfr)
 	signoff run signoff/cfr_$(ECO_NAME).toml --only $(LAYOUT_CHECKS),frozen --out build/signoff-layout
 else
-	signoff run signoff/$(LEVEL).toml --only $(LAYOUT_CHECKS) --out build/signoff-layout-$(LEVEL)
+	signoff run signoff/$(CONFIG).toml --only $(LAYOUT_CHECKS) --out build/signoff-layout-$(CONFIG)
 endif
 
 check-floorplan: place
@@ -320,7 +330,7 @@ check-floorplan-bad:
 	done
 
 early: place
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(LEVEL).def --out $(BUILD)/early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place/$(LEVEL).def --out $(BUILD)/early
 
 # model, vectors and testbench
 test:
@@ -337,6 +347,8 @@ SIGNOFF_RUN ?= build/signoff/cfr
 TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 LATENCY_TREE ?= .
+# netlist benches of the scan and reset checks, the frozen design's or a patched copy's
+BENCH_DIR ?= tests/tb
 
 check-latency:
 	python3 scripts/check_latency.py --simulator "$(SIMULATOR)" --tree $(LATENCY_TREE) --out $(CHECKS)/latency
@@ -344,10 +356,12 @@ check-latency:
 RESET_NETLIST ?= $(BUILD)/synth/$(LEVEL).v
 
 check-reset: synth
-	python3 scripts/check_reset.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(RESET_NETLIST) --out $(CHECKS)/reset
+	python3 scripts/check_reset.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(RESET_NETLIST) --bench-dir $(BENCH_DIR) \
+	  --out $(CHECKS)/reset
 
 check-scan:
-	python3 scripts/check_scan.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan
+	python3 scripts/check_scan.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(SCAN_NETLIST) --bench-dir $(BENCH_DIR) \
+	  --out $(CHECKS)/scan
 
 check-grid-current:
 	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
@@ -376,3 +390,4 @@ ci-c4:
 clean:
 	rm -rf $(BUILD)
 include variants/cfr_c4/rules.mk
+include variants/cfr_1v3/rules.mk

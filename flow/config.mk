@@ -56,6 +56,15 @@ export PLACE_DENSITY = 0.62
 
 # scan chains, stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
+# a revision's base layers carry spare gates for metal-only fixes, a group at each point of an 8 x 4
+# grid (specification, Spare cells); the released layouts have none
+ifneq ($(CFR_REVISION),)
+export POST_GLOBAL_PLACE_TCL = flow/spare_cells.tcl
+export CFR_SPARE_GRID = 8 4
+export CFR_SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 \
+  sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_xor2_1
+endif
 export CFR_SCAN_CHAINS = $(CFR_BUILD)/place/scan_chains.tsv
 
 # clock tree, at most 8 sinks a buffer as the Liberty fanout limit asks

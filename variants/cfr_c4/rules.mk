@@ -8,13 +8,8 @@ C4_SIGNOFF_ARGS ?= -j 4
 
 .PHONY: c4-tree c4-tree-bad c4-test c4-check-scan c4-check-reset c4-check-reset-bad
 
-# a hunk that does not apply exactly, offsets aside, stops the build
 c4-tree:
-	rm -rf $(C4_TREE) && mkdir -p $(C4_TREE)
-	rsync -a --exclude __pycache__ --exclude .pytest_cache rtl model tests $(C4_TREE)/
-	for patch in eco/1v1/*.patch $(C4)/*.patch; do \
-	  patch -d $(C4_TREE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s <$$patch || exit 1; \
-	done
+	$(call patched_copy,$(C4_TREE),eco/1v1/*.patch $(C4)/*.patch)
 	cd $(C4_TREE) && python3 model/gen_cases.py >../cases.log
 
 # a patch whose context does not match must stop the copy

@@ -1,0 +1,110 @@
+include = "signoff/cfr.limits.toml"
+design = "variants/cfr_1v3/design.json"
+
+[files]
+synth = "build/cfr_1v3/synth/cfr.v"
+def = "build/cfr_1v3/gds/cfr.def"
+gds = "build/cfr_1v3/gds/cfr.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfr_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[extra_bench]]
+top = "cfr_allocator_tb"
+files = ["build/cfr_1v3/tree/tests/tb/cfr_tb_cases.sv", "build/cfr_1v3/tree/tests/tb/cfr_allocator_tb.sv"]
+
+[[extra_bench]]
+top = "cfr_budget_tb"
+files = ["build/cfr_1v3/tree/tests/tb/cfr_tb_cases.sv", "build/cfr_1v3/tree/tests/tb/cfr_budget_tb.sv"]
+
+# a core reset that asserts with the sram enables still high must trip the reset-order assertions;
+# it is planted in rtl/, so the revision's copy is made again
+[[fault]]
+patch = "tests/cases/faults/reset_before_sram_idle.patch"
+build = "make r13-tree"
+fails = "bench"
+
+# reset pins from the chip's reset distribution
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+# scan ports carry no functional data, so they take a budget that leaves the chip's test wiring room
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, so the synthesized netlist and the RTL hold the scan outputs low"
+
+# control-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_q"]
+reason = "request level of the four-phase handshake, two flip-flops into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_q", "u_regs.core_ready_q"]
+reason = "acknowledge and core-ready levels, two flip-flops each into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_we_q", "u_cfg_port.held_addr_q", "u_cfg_port.held_wdata_q"]
+reason = "request fields held stable from before the request level rises until the acknowledge has fallen; the core captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data_q", "u_regs.read_error_q"]
+reason = "read data held stable from before the acknowledge level rises until the next request; the front end takes it on the synchronized acknowledge"
+
+# reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset pin is sampled as data by two flip-flops, so assertion is synchronous as well"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive the registers directly, held inactive by the tester during shift"
+
+
+# power on the sustained workload at the typical corner, at least 10% under release 1.1's 71.5 mW
+# (specification, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 64.3

@@ -1,0 +1,33 @@
+# revision 1.3: a copy of release 1.1 with the power patches, laid out anew at the block's outline
+R13 = variants/cfr_1v3
+R13_BUILD = build/cfr_1v3
+R13_TREE = $(R13_BUILD)/tree
+R13_CHECKS = $(R13_BUILD)/checks
+R13_NETLIST ?= $(R13_BUILD)/gds/cfr.v
+R13_SIGNOFF_ARGS ?= -j 4
+R13_LEVEL = $(MAKE) -j1 REVISION=1v3
+
+.PHONY: r13-tree r13-tree-bad r13-test r13-gds r13-checks
+
+r13-tree:
+	$(call patched_copy,$(R13_TREE),eco/1v1/*.patch $(R13)/*.patch)
+
+# a patch whose context does not match must stop the copy
+r13-tree-bad:
+	! $(MAKE) --no-print-directory r13-tree R13=tests/cases/eco_bad R13_TREE=$(R13_BUILD)/tree-bad
+
+r13-test: r13-tree
+	cd $(R13_TREE) && python3 -m pytest -q -p no:cacheprovider model
+	signoff run signoff/cfr_1v3.toml --only lock,design,bench,coverage,mutants --out build/signoff-test-cfr_1v3 \
+	  $(R13_SIGNOFF_ARGS)
+
+r13-gds: r13-tree
+	$(R13_LEVEL) gds
+
+# the project's own checks on the revision's layout
+r13-checks:
+	$(R13_LEVEL) check-floorplan
+	$(R13_LEVEL) check-latency LATENCY_TREE=$(R13_TREE)
+	$(R13_LEVEL) check-reset RESET_NETLIST=$(R13_NETLIST) BENCH_DIR=$(R13_TREE)/tests/tb
+	$(R13_LEVEL) check-scan SCAN_NETLIST=$(R13_NETLIST) BENCH_DIR=$(R13_TREE)/tests/tb
+	$(R13_LEVEL) equiv NETLIST=$(R13_NETLIST)
