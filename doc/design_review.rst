@@ -240,3 +240,92 @@ drop and currents. It also noted that every flat name carries the prefix
 ``u_cfr.``, so a constraint anchored at the block's top would match nothing.
 The constraints name ports only, and the sign-off sdc check on the
 derivative's layout found no unmatched name (runs/cfr_c4_layout.rst).
+
+Revision 1.3 power plan
+-----------------------
+
+The power plan of revision 1.3 (specification, Power recovery) was reviewed by
+one reviewer who had no part in it and was given only the requirements, the
+specification and the interface. The review ran beside the revision's first
+layout, whose RTL was already written, so each entry also says whether that
+RTL had the fault. The reviewer worked host writes in the cycle a gate closes,
+the first cycle after each reset, bypass entry and exit, stage-two disable,
+scan shift and capture, the budgets and counts, the gating checks at the slow
+corner, the expected savings and the spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The access gate was stated to open on the synchronized request or
+       while the sequencer is busy. After a read, the request level falls
+       about 14 cycles after it rose, when neither holds, so the acknowledge
+       level would stay high and the next access would never be answered.
+     - high
+     - The plan now states that the sequencer is not idle until the
+       acknowledge level has fallen, and that the synchronizers and the
+       core-ready register stay on the free-running clock. The RTL already
+       opened the gate in every state but idle.
+     - revision bench, back-to-back accesses and a cfg reset in mid-access;
+       the fault ``gate_access_idle`` in signoff/cfr_1v3.toml
+   * - P2
+     - PENDING and BUDGET_PENDING are set by a host write and cleared at a
+       strobe, and the plan put them in no group. In any one group one of
+       the two events would be lost, and STATUS would read 1 after the
+       strobe or 0 after the write.
+     - medium
+     - Both bits stay on the free-running clock, and the plan lists them.
+       The RTL had them there.
+     - revision bench, STATUS before and after a strobe with no access in
+       flight, after a shadow write and after a budget write
+   * - P3
+     - The plan said that a reset of either domain opens every core gate.
+       The cfg reset is asserted asynchronously and would reach a clk_core
+       latch with no synchronizer, and it clears nothing in the core.
+     - medium
+     - Only the core's synchronized reset opens core gates. The RTL used
+       only that one.
+     - crossings check of the sign-off command; revision bench, cfg reset
+       in mid-access
+   * - P4
+     - The plan said the scale table's gate opens one cycle before the
+       entry is written. Built that way, every table write would be lost.
+     - medium
+     - The gate takes the write strobe of the cycle in which the entry's
+       own enable is high, and the plan states the cycle numbers. The RTL
+       used the same strobe.
+     - revision bench, all 64 entries of both tables written and read back;
+       locked bench, runs with loaded tables bit-exact to the model
+   * - P5
+     - The savings rows did not follow from the plan's own figures: no bit
+       counts, the two tables in one row, and a margin of 1.8 mW where the
+       stated sum gives 2.2 mW.
+     - low
+     - Each row now gives its bits and closed share, and the sum is
+       11.7 mW, about 59.8 mW in all.
+     - power check of the sign-off command on the routed revision
+   * - P6
+     - The spare cells serve no function, against the rule that every cell
+       does, and the plan gave neither the tie sharing nor what happens to
+       a grid point next to a macro.
+     - low
+     - The plan states the spare cells as the one exception, with a tie-low
+       cell for at most eight inputs, and leaves out a point within 30 um of
+       a macro.
+     - fanout check of the sign-off command; the layout log counts the
+       groups
+
+The reviewer also worked, and found no fault in, a shadow write in a strobe's
+cycle, a budget write less than 17 cycles before a strobe, a read of ENERGY or
+MISSED in a strobe's cycle, the counts at saturation, a core reset during a
+kernel write and during a division, both resets together, bypass entry and
+exit, stage-two disable and enable, scan shift and capture with the gates'
+test enable on ``scan_en``, the gating setup at the slow corner, hold at the
+fast corner, and what a metal-only fix can do with the spare mix (any missing
+term, inversion or select, but no new flop, synchronizer or clock gate).

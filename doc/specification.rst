@@ -652,32 +652,46 @@ clock of register groups that hold, together with the leaf buffers behind
 them.
 
 Measures. Each group below gets its own clock gate (the ``cfr_clock_gate``
-wrapper, an ``sg13g2_slgcp_1``). The registers keep their own enables, so a
-gate that opens more often than needed changes nothing but power. Every gate is
-also open while its domain's reset is asserted, so the asynchronous reset is
-seen in every simulator and in every start state.
+wrapper, an ``sg13g2_slgcp_1``). A gate passes the clock edge at the end of a
+cycle in which its enable is high, which is the edge at which a register with
+the same enable would load. The registers keep their own enables, so a gate
+that opens more often than needed changes nothing but power. Every gate is
+also open while the core reset is asserted, so the asynchronous reset is seen
+in every simulator and from every start state. The cfg reset opens no core
+gate, because it clears nothing in the core.
 
-===============================  ==========================================  =====================  ============
-group                            enable of the gate                          registers              expected
-===============================  ==========================================  =====================  ============
-scale table, each stage          scale write strobe of the stage             768 a stage            5.5 mW
-control registers, access        synchronized request, or sequencer busy     access, host request,  1.2 mW
-                                                                             read data, shadows
-control registers, window        strobe, or an uncancelled peak              settings in force,     0.7 mW
-                                                                             counts and snapshots
-tracker, strobe                  strobe                                      snapshots, committed   0.6 mW
-                                                                             budgets and ratio
-tracker, shadow divider          budget write, or the divider busy           shadow divider         0.6 mW
-host access, each stage          host request, host pipeline busy, or the    held request, scale    0.8 mW
-                                 answer valid                                read, answer
-===============================  ==========================================  =====================  ============
+==============================  ===========================================  =====  ======  =========
+group                           enable of the gate                           bits   closed  expected
+==============================  ===========================================  =====  ======  =========
+scale table, stage one          scale-table write strobe of the stage        768    100%    6.1 mW
+scale table, stage two          as stage one, behind stage two's gate        768    100%    0.3 mW
+control registers, access       synchronized request, or the sequencer not   255    43%     0.9 mW
+                                idle, which lasts until the acknowledge
+                                level is low again
+control registers, window       strobe, or an uncancelled peak of a stage    130    100%    1.1 mW
+tracker, strobe                 strobe                                       142    100%    1.2 mW
+tracker, shadow divider         budget write, or the divider busy            102    100%    0.9 mW
+host access, each stage         host request, host pipeline busy, or the     88     82%     1.2 mW
+                                answer valid                                 each           both
+==============================  ===========================================  =====  ======  =========
 
-The expected savings are the groups' register power in the analysis, plus
-their leaf buffers at one per eight flops, times the share of the workload in
-which the gate is closed: nearly all of it for the table, the window and the
-tracker, and about half for the control registers, since the handshake is busy
-for 57% of the workload. Together they come to about 9.4 mW, which gives about
-62 mW, 1.8 mW under the goal.
+The access group holds the sequencer, the acknowledge level, the access and
+host request registers, the read data and the shadow registers. The window
+group holds the settings in force, the uncancelled-peak counts and their
+snapshots. The strobe group holds the energy snapshots, the committed budgets
+and the committed ratio. The request and acknowledge synchronizers, the
+core-ready register, and the PENDING and BUDGET_PENDING bits, which are set by
+a host write and cleared at a strobe, stay on the free-running clock, as do the
+window totals, the remaining budgets, the split and the 16-cycle divider.
+
+The expected saving of a group is its registers' power in the analysis (6.6 uW
+a flop on the free-running clock, 6.0 uW a flop for stage one's table) plus a
+leaf buffer of 16 uW for each eight flops, times the share of the workload in
+which the gate is closed. The access gate is open while the handshake is busy,
+57% of the workload, and each host gate for about 18% (some 1,220 accesses of
+eight cycles at most). Stage two's table is behind stage two's gate already and saves
+little. Together the groups come to about 11.7 mW, which gives about 59.8 mW,
+4.5 mW under the goal.
 
 Not taken in this step, each for the reason given:
 
@@ -710,21 +724,28 @@ gates do.
 
 Kernel loading, bypass and resets. Kernel and scale-table loading runs
 through the host access gate of the stage, which opens with the host request
-and stays open until the stage's answer has cleared, and the scale table's
-gate opens with the table write strobe, one cycle before the entry is written.
-Bypass entry and exit change the settings in force only at a strobe, and the
-window gate is open in that cycle. A reset of either domain opens every gate
-of the core for its length, and the gated registers take their reset values
-as before. The first cycle after a reset sees the reset values.
+and stays open until the stage's answer has cleared. The scale table's gate
+takes the write strobe of the cycle in which the entry's own enable is high,
+so a strobe in cycle n writes the entry, which holds the new value from cycle
+n + 1. Bypass entry and exit change the settings in force only at a strobe,
+and the window gate is open in that cycle. A core reset opens every gate of
+the core for its length, and the gated registers take their reset values as
+before, so the first cycle after the reset sees the reset values. A cfg reset
+in mid-access leaves the sequencer running until the request level has
+fallen, with the access gate open, as before.
 
 Spare cells. The base layers carry spare gates so that a later functional fix
 can be made in the metal layers alone. Likely fixes are an inverted or missing
 term in a decode or an enable, a missing AND or OR term, a wrong select, and a
 weak net. Each group holds two inverters, a buffer, two NAND2, two NOR2, an
-AOI21, an OAI21, a MUX2 and an XOR2, with every input on a tie-low cell. The
-groups stand at the points of an 8 x 4 grid over the core, each more than 30 um
-from a macro, and are placed after global placement and legalized with the
-logic. They carry no flop: a spare flop needs a clock branch and a place on a
+AOI21, an OAI21, a MUX2 and an XOR2, with every input on a tie-low cell. A
+tie-low cell takes at most eight inputs, the Liberty fanout limit, so a group
+has three. The groups stand at the centres of the cells of an 8 x 4 grid over
+the core, and a point within 30 um of a macro is left out rather than moved.
+They are placed after global placement and legalized with the logic. The
+spare cells serve no function of the release, which is the one exception to
+the rule that every cell does, and they are kept from repair and removal.
+They carry no flop: a spare flop needs a clock branch and a place on a
 scan chain, and one left unclocked is a register with no clock for the
 sign-off command.
 
