@@ -14,7 +14,7 @@ EQUIV_DIR ?= $(BUILD)/equiv
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds eco picture signoff early check-floorplan test ci clean \
+.PHONY: all synth floorplan place cts route gds eco picture signoff early check-floorplan test ci clean signoff-r13 \
   check-latency check-reset check-scan check-grid-current equiv layout-checks views \
   check-release-layout check-release-layout-bad eco-map eco-tree eco-synth eco-test eco-equiv \
   signoff-frozen signoff-eco signoff-c4 ci-block ci-c4
@@ -271,12 +271,13 @@ NETLIST ?= $(BUILD)/synth/$(LEVEL).v
 equiv: synth
 	$(EQUIVALENCE)
 
-# the whole sign-off on a clean rebuild: the frozen design, the change and the derivative, each
-# with its own configuration and two at a time, then the project's own checks on each
+# the whole sign-off on a clean rebuild: the frozen design, the change, the derivative and the
+# revision, each with its own configuration and two at a time, then the project's own checks on each
 signoff: eco
-	$(MAKE) --no-print-directory -j1 c4-tree c4-tree-bad
+	$(MAKE) --no-print-directory -j1 c4-tree c4-tree-bad r13-tree-bad
 	$(C4_LEVEL) gds
-	$(MAKE) --no-print-directory -j2 -O signoff-frozen signoff-eco signoff-c4
+	$(MAKE) --no-print-directory -j1 r13-gds
+	$(MAKE) --no-print-directory -j2 -O signoff-frozen signoff-eco signoff-c4 signoff-r13
 	$(MAKE) check-release-layout check-release-layout-bad eco-tree-bad
 	$(MAKE) check-floorplan check-floorplan-bad clock-report
 	$(MAKE) check-latency
@@ -294,6 +295,8 @@ signoff: eco
 	$(C4_LEVEL) check-grid-current SIGNOFF_RUN=build/signoff/cfr_c4
 	$(MAKE) -j1 c4-check-scan c4-check-reset C4_NETLIST=build/cfr_c4/gds/cfr_c4.v
 	$(C4_LEVEL) equiv NETLIST=build/cfr_c4/gds/cfr_c4.v
+	$(MAKE) -j1 r13-checks
+	$(R13_LEVEL) check-grid-current SIGNOFF_RUN=build/signoff/cfr_1v3
 
 # seven cores each, so that the two runs share the machine
 SIGNOFF_ARGS ?= -j 7
@@ -306,6 +309,9 @@ signoff-eco:
 
 signoff-c4:
 	signoff run signoff/cfr_c4.toml --out build/signoff/cfr_c4 $(SIGNOFF_ARGS)
+
+signoff-r13:
+	signoff run signoff/cfr_1v3.toml --out build/signoff/cfr_1v3 $(SIGNOFF_ARGS)
 
 # layout checks of the sign-off command on the final layout, as CI runs them: the block's change
 # with its frozen layout, or a derivative
@@ -366,9 +372,10 @@ check-scan:
 check-grid-current:
 	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
 
-# what CI runs on every landing: the block and the derivative side by side, each in its own order
+# what CI runs on every landing: the block, the derivative and the revision side by side, each in
+# its own order
 ci:
-	$(MAKE) --no-print-directory -j2 -Oline ci-block ci-c4
+	$(MAKE) --no-print-directory -j3 -Oline ci-block ci-c4 ci-r13
 
 ci-block:
 	$(MAKE) -j1 test eco-tree-bad eco-test check-latency check-reset check-floorplan check-floorplan-bad early

@@ -66,7 +66,7 @@ for {set column 0} {$column < $columns} {incr column} {
           $tie setLocation [expr {$x - ($ties + 1) * int(4 * $dbu)}] $y
           $tie setPlacementStatus PLACED
           lappend kept_insts $tie
-          set tie_net [odb::dbNet_create $block spare_tie_${column}_${row}_$ties]
+          set tie_net [odb::dbNet_create $block spare_low_${column}_${row}_$ties]
           [$tie findITerm L_LO] connect $tie_net
           lappend kept_nets $tie_net
           set tie_loads 0

@@ -41,6 +41,7 @@ c4_record       whole sign-off run         +0.259    0.000     +0.075      0    
 release_1v2     make signoff, frozen       +0.457    0.000     +0.063      0                0             not read
 release_1v2     make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
 release_1v2     make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
+r13_first       detailed route and GDS     +0.446    0.000     +0.089      0                0             2,475,837
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -86,3 +87,7 @@ Records of the runs that decided something:
   wrote its figures to runs/signoff.csv (c4_record)
 - ``release_1v2.rst``, the release run of ``make signoff`` on the 1.2 release commit: the three
   configurations, their slacks, main figures and the own checks
+- ``power_1v1.rst``, the power analysis of release 1.1's layout on the workload, by group, by
+  unit and by the registers that hold, from which the revision's plan follows
+- ``r13_first.rst``, the first layout of revision 1.3 and its power against release 1.1's, by
+  group and by unit

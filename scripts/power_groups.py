@@ -99,7 +99,7 @@ def attribute(cells, outputs, loads, limit=4000):
                             following.append(load)
             frontier = following
         if not reached:
-            result[name] = "unloaded (tie, spare, filler)"
+            result[name] = "unloaded (tie, spare, filler, antenna)"
             continue
         unit, count = reached.most_common(1)[0]
         result[name] = unit if count >= 0.8 * sum(reached.values()) else "shared clock and logic"
@@ -147,7 +147,9 @@ def main():
     if not rows or "total_w" not in rows[0]:
         sys.exit(f"power_groups: {args.instances} has no instance powers")
     cells, outputs, loads = read_netlist(args.netlist)
-    missing = [row["instance"] for row in rows if row["instance"] not in cells and float(row["total_w"]) > 0]
+    # the final netlist leaves out the router's antenna diodes, whose power counts all the same
+    missing = [row["instance"] for row in rows if row["instance"] not in cells and float(row["total_w"]) > 0
+               and "antenna" not in row["cell"]]
     if missing:
         sys.exit(f"power_groups: {len(missing)} instances with power are not in the netlist, such as {missing[0]}")
     units = attribute(cells, outputs, loads)
@@ -164,7 +166,7 @@ def main():
         name, cell, power = row["instance"], row["cell"], float(row["total_w"]) * 1e3
         group = group_of(cell, name)
         by_group[group] += power
-        by_unit[units.get(name, "unloaded (tie, spare, filler)")][group] += power
+        by_unit[units.get(name, "unloaded (tie, spare, filler, antenna)")][group] += power
         if group == "registers":
             clock = activity.get(f"{name}.CLK")
             output = activity.get(f"{name}.Q")

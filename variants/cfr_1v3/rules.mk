@@ -7,7 +7,7 @@ R13_NETLIST ?= $(R13_BUILD)/gds/cfr.v
 R13_SIGNOFF_ARGS ?= -j 4
 R13_LEVEL = $(MAKE) -j1 REVISION=1v3
 
-.PHONY: r13-tree r13-tree-bad r13-test r13-gds r13-checks
+.PHONY: r13-tree r13-tree-bad r13-test r13-gds r13-checks ci-r13
 
 r13-tree:
 	$(call patched_copy,$(R13_TREE),eco/1v1/*.patch $(R13)/*.patch)
@@ -31,3 +31,25 @@ r13-checks:
 	$(R13_LEVEL) check-reset RESET_NETLIST=$(R13_NETLIST) BENCH_DIR=$(R13_TREE)/tests/tb
 	$(R13_LEVEL) check-scan SCAN_NETLIST=$(R13_NETLIST) BENCH_DIR=$(R13_TREE)/tests/tb
 	$(R13_LEVEL) equiv NETLIST=$(R13_NETLIST)
+
+# CI: tests, layout through detailed routing, early and layout checks of the sign-off command, and
+# the own checks with the equivalence of the routed netlist
+ci-r13:
+	$(MAKE) -j1 r13-test r13-tree-bad
+	$(R13_LEVEL) early
+	$(R13_LEVEL) layout-checks
+	$(MAKE) -j1 r13-checks
+
+# the revision's abstract carries release 1.1's pins, so that it drops into the chip unchanged
+R13_REFERENCE_LEF ?= build/cfr/views/cfr.lef
+
+.PHONY: r13-check-pins r13-check-pins-bad
+r13-check-pins:
+	python3 scripts/compare_lef_pins.py --reference $(R13_REFERENCE_LEF) --revision $(R13_BUILD)/views/cfr.lef
+
+# an abstract with one pin shape moved must fail the comparison
+r13-check-pins-bad:
+	mkdir -p $(R13_CHECKS)/pins-bad
+	sed -f tests/cases/lef_pin_moved.sed $(R13_BUILD)/views/cfr.lef >$(R13_CHECKS)/pins-bad/cfr.lef
+	python3 scripts/compare_lef_pins.py --reference $(R13_REFERENCE_LEF) --revision $(R13_CHECKS)/pins-bad/cfr.lef; \
+	  test $$? -eq 1
