@@ -32,3 +32,21 @@ def run_bench(simulator, sources, top, log, options=(), last="BENCH PASS"):
         result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
     lines = Path(log).read_text().splitlines()
     return result.returncode == 0 and bool(lines) and lines[-1] == last, lines
+
+
+def main():
+    import argparse
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs a bench")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--log", required=True, type=Path)
+    parser.add_argument("sources", nargs="+")
+    args, options = parser.parse_known_args()
+    passed, lines = run_bench(args.simulator, args.sources, args.top, args.log, options)
+    print("\n".join(lines[-3:]))
+    print(f"{args.top}: {'BENCH PASS' if passed else 'BENCH FAIL'}, see {args.log}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -28,6 +28,17 @@ files = ["build/cfr_1v3/tree/tests/tb/cfr_tb_cases.sv", "build/cfr_1v3/tree/test
 top = "cfr_budget_tb"
 files = ["build/cfr_1v3/tree/tests/tb/cfr_tb_cases.sv", "build/cfr_1v3/tree/tests/tb/cfr_budget_tb.sv"]
 
+[[extra_bench]]
+top = "cfr_gates_tb"
+files = ["build/cfr_1v3/tree/tests/tb/cfr_tb_host.sv", "variants/cfr_1v3/tests/cfr_gates_tb.sv"]
+
+# the access gate closed while the sequencer waits for the request to fall must hang the control port
+[[fault]]
+patch = "tests/cases/faults/gate_access_idle.patch"
+build = "make r13-tree"
+command = "make r13-gates-bench"
+says = "BENCH FAIL"
+
 # a core reset that asserts with the sram enables still high must trip the reset-order assertions;
 # it is planted in rtl/, so the revision's copy is made again
 [[fault]]

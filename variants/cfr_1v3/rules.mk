@@ -16,7 +16,17 @@ r13-tree:
 r13-tree-bad:
 	! $(MAKE) --no-print-directory r13-tree R13=tests/cases/eco_bad R13_TREE=$(R13_BUILD)/tree-bad
 
+# the revision's own bench of the gated groups, at the ports of cfr
+R13_GATES_SOURCES = $(shell python3 -c 'import json; print(*json.load(open("$(R13)/design.json"))["files"])') \
+  $(R13_TREE)/tests/tb/cfr_tb_host.sv $(R13)/tests/cfr_gates_tb.sv
+
+.PHONY: r13-gates-bench
+r13-gates-bench:
+	python3 scripts/simulate.py --simulator "$(SIMULATOR)" --top cfr_gates_tb --log $(R13_CHECKS)/gates.log \
+	  $(R13_GATES_SOURCES) +period_ns=6.51
+
 r13-test: r13-tree
+	$(MAKE) --no-print-directory r13-gates-bench
 	cd $(R13_TREE) && python3 -m pytest -q -p no:cacheprovider model
 	signoff run signoff/cfr_1v3.toml --only lock,design,bench,coverage,mutants --out build/signoff-test-cfr_1v3 \
 	  $(R13_SIGNOFF_ARGS)
