@@ -292,6 +292,49 @@ out byte for byte those of release 1.1 again, and ``make views`` and
 ``make check-views`` rebuilt and read back the views of both macros
 (runs/release_1v2.rst).
 
+Revision 1.3
+------------
+
+Revision 1.3 is a new layout of release 1.1 with clock gates on the register
+groups that hold and with spare cells (specification, Power recovery). It
+drops into the chip in place of the release 1.1 macro: the function, latency,
+ports, register map, ID value (0xCF520205), outline and pins are those of
+release 1.1. ``make REVISION=1v3 views`` builds its views into
+build/cfr_1v3/views/ under the block's names, and
+``make REVISION=1v3 check-views`` reads them back
+(runs/views_timing_cfr_1v3.rst). ``make REVISION=1v3 r13-check-pins``
+compares the revision's abstract with release 1.1's: the die is
+2,840.64 x 1,375.92 um in both, and all 191 pins have the same direction,
+use, layer and shapes (245 shapes).
+
+What changes for the chip:
+
+* Power. The macro draws 58.6 mW on the sustained workload at the typical
+  corner, against 71.5 mW for release 1.1 (runs/r13_first.rst). The grid,
+  its straps and the supply pins are the block's, so the drop falls with the
+  current.
+* Timing models. The layout is new, so the chip takes the revision's own
+  Liberty views. The clk_core insertion at the port registers is 1.482 to
+  1.542 ns at the slow corner and 0.647 to 0.692 ns at the fast corner
+  (``make REVISION=1v3 clock-report``), against 1.347 to 1.508 ns and
+  0.599 to 0.654 ns for release 1.1. The port budgets and the stand-alone
+  constraints are the block's.
+* Spare cells. The base layers carry 32 groups of spare gates for metal-only
+  fixes, each group at the centre of a cell of an 8 x 4 grid over the core:
+  x about 195 + 350 c um and y about 189 + 333 r um from the die's
+  south-west corner for column c (0 to 7) and row r (0 to 3), within a few
+  um after legalization. Group c, r holds the instances ``spare_c_r_0`` to
+  ``spare_c_r_10``, which are two ``sg13g2_inv_2``, an ``sg13g2_buf_4``,
+  two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, an ``sg13g2_a21oi_2``, an
+  ``sg13g2_o21ai_1``, an ``sg13g2_mux2_2`` and an ``sg13g2_xor2_1`` in that
+  order, with every input on one of the tie-low cells ``spare_tie_c_r_0`` to
+  ``spare_tie_c_r_2`` and every output open. They draw only leakage. The
+  netlist and SPEF views carry them, with no parasitics on their open
+  outputs.
+
+Nothing else changes: the clocks, modes, resets, scan chains (16, the
+clk_core ones 714 to 716 flops long), supplies and test pins are as above.
+
 Four-CPG derivative
 -------------------
 
