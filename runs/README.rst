@@ -42,6 +42,8 @@ release_1v2     make signoff, frozen       +0.457    0.000     +0.063      0    
 release_1v2     make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
 release_1v2     make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
 r13_first       detailed route and GDS     +0.446    0.000     +0.089      0                0             2,475,837
+r13_signoff     whole run, before record   +0.395    0.000     +0.075      0                0             not read
+r13_record      whole run, --record        +0.395    0.000     +0.075      0                0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -91,3 +93,5 @@ Records of the runs that decided something:
   unit and by the registers that hold, from which the revision's plan follows
 - ``r13_first.rst``, the first layout of revision 1.3 and its power against release 1.1's, by
   group and by unit
+- ``r13_signoff.rst``, the whole sign-off runs of revision 1.3 (r13_signoff and r13_record, which
+  wrote its rows of runs/signoff.csv), with its slacks, main figures and own checks
