@@ -44,6 +44,10 @@ release_1v2     make signoff, cfr_c4       +0.259    0.000     +0.075      0    
 r13_first       detailed route and GDS     +0.446    0.000     +0.089      0                0             2,475,837
 r13_signoff     whole run, before record   +0.395    0.000     +0.075      0                0             not read
 r13_record      whole run, --record        +0.395    0.000     +0.075      0                0             not read
+release_1v3     make signoff, frozen       +0.457    0.000     +0.063      0                0             not read
+release_1v3     make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
+release_1v3     make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
+release_1v3     make signoff, cfr_1v3      +0.395    0.000     +0.075      0                0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -95,3 +99,5 @@ Records of the runs that decided something:
   group and by unit
 - ``r13_signoff.rst``, the whole sign-off runs of revision 1.3 (r13_signoff and r13_record, which
   wrote its rows of runs/signoff.csv), with its slacks, main figures and own checks
+- ``release_1v3.rst``, the release run of ``make signoff`` on the 1.3 release commit: the four
+  configurations, their slacks, main figures and the own checks
