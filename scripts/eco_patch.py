@@ -144,6 +144,10 @@ class Netlist:
                 cell = None
             else:
                 sys.exit(f"eco_patch: unparsed line in {path}: {line}")
+        self.link(pins)
+
+    def link(self, pins):
+        """Driver and loads of every net, from the pin directions of the LEFs."""
         for name, (master, connections) in self.cells.items():
             if master not in pins:
                 sys.exit(f"eco_patch: no LEF for {master} ({name})")
