@@ -271,13 +271,15 @@ NETLIST ?= $(BUILD)/synth/$(LEVEL).v
 equiv: synth
 	$(EQUIVALENCE)
 
-# the whole sign-off on a clean rebuild: the frozen design, the change, the derivative and the
-# revision, each with its own configuration and two at a time, then the project's own checks on each
+# the whole sign-off on a clean rebuild: the frozen design, the change, the derivative, the
+# revision and release 1.4's metal change, each with its own configuration and two at a time,
+# then the project's own checks on each
 signoff: eco
 	$(MAKE) --no-print-directory -j1 c4-tree c4-tree-bad r13-tree-bad
 	$(C4_LEVEL) gds
 	$(MAKE) --no-print-directory -j1 r13-gds
-	$(MAKE) --no-print-directory -j2 -O signoff-frozen signoff-eco signoff-c4 signoff-r13
+	$(MAKE) --no-print-directory -j1 r14-eco r14-tree-bad r14-readonly-bench-bad
+	$(MAKE) --no-print-directory -j2 -O signoff-frozen signoff-eco signoff-c4 signoff-r13 signoff-r14
 	$(MAKE) check-release-layout check-release-layout-bad eco-tree-bad
 	$(MAKE) check-floorplan check-floorplan-bad clock-report
 	$(MAKE) check-latency
@@ -297,6 +299,8 @@ signoff: eco
 	$(C4_LEVEL) equiv NETLIST=build/cfr_c4/gds/cfr_c4.v
 	$(MAKE) -j1 r13-checks
 	$(R13_LEVEL) check-grid-current SIGNOFF_RUN=build/signoff/cfr_1v3
+	$(MAKE) -j1 r14-checks
+	$(MAKE) -j1 check-grid-current SIGNOFF_RUN=build/signoff/cfr_1v4
 
 # seven cores each, so that the two runs share the machine
 SIGNOFF_ARGS ?= -j 7
@@ -372,10 +376,11 @@ check-scan:
 check-grid-current:
 	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
 
-# what CI runs on every landing: the block, the derivative and the revision side by side, each in
-# its own order
+# what CI runs on every landing: the block, the derivative, the revision and the tests of release
+# 1.4 side by side, each in its own order, then release 1.4's change on the revision's layout
 ci:
-	$(MAKE) --no-print-directory -j3 -Oline ci-block ci-c4 ci-r13
+	$(MAKE) --no-print-directory -j4 -Oline ci-block ci-c4 ci-r13 ci-r14-tests
+	$(MAKE) --no-print-directory ci-r14
 
 ci-block:
 	$(MAKE) -j1 test eco-tree-bad eco-test check-latency check-reset check-floorplan check-floorplan-bad early
@@ -398,3 +403,4 @@ clean:
 	rm -rf $(BUILD)
 include variants/cfr_c4/rules.mk
 include variants/cfr_1v3/rules.mk
+include eco/1v4/rules.mk

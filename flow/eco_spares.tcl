@@ -238,8 +238,16 @@ foreach net [dict values $::touched] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_spares.rpt
+# the router writes the congestion report only when some gcell edge is over its capacity
+set congestion $::env(REPORTS_DIR)/congestion_spares.rpt
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
 utl::info FLW 986 "[dict size $::touched] nets to route again"
+if {[file exists $congestion]} {
+  utl::warn FLW 989 "the incremental global route left gcell edges over capacity, see $congestion"
+} else {
+  utl::info FLW 990 "the incremental global route left no gcell edge over capacity"
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -380,6 +380,17 @@ def solve(register, routed, new, slacks):
     sys.exit(f"spare_patch: no proved correction for {register} after {MAX_ROUNDS} rounds")
 
 
+def term_name(term):
+    """A correction term as text for the report."""
+    if term == "old":
+        return "the released data input"
+    if term == "tie0":
+        return "tie-low"
+    if term[0] == "net":
+        return term[1]
+    return f"{term[1]}({term_name(term[2])}, {term_name(term[3])})"
+
+
 def tcl_source(term, old, gates):
     """Tcl list of a source: a net, the tie of the spare's group, or another spare gate."""
     if term == "old":
@@ -503,7 +514,8 @@ def main():
         lines += [
             solution["register"],
             f"  routed data input    {solution['old']}",
-            f"  correction           {function} " + " ".join(f"{pin}={term}" for pin, term in sorted(sources.items())),
+            f"  correction           {function} " + ", ".join(f"{pin} {term_name(term)}"
+                                                                 for pin, term in sorted(sources.items())),
             f"  spare gates          {solution['cost']}",
             f"  sources' setup slack {solution['slack']}",
             f"  proved by z3 after   {solution['rounds']} rounds, {solution['patterns']} patterns",
