@@ -242,8 +242,20 @@ class Prover:
         return {key: values[symbol] == "true" for key, symbol in leaves}
 
 
+def word_values(stem, count):
+    """Small values of a register or port word, one a pattern, so that each low address or
+    count of a word occurs in many patterns."""
+    rng = random.Random(int.from_bytes(hashlib.sha256(stem.encode()).digest()[:8], "big"))
+    return [rng.randrange(64) for _ in range(count)]
+
+
+WORD_BIT = re.compile(r"^(.*?)\[(\d+)\](.*)$")
+word_cache = {}
+
+
 def leaf_patterns(key, count):
-    """Random patterns of a leaf, a third each mostly low, even and mostly high."""
+    """Random patterns of a leaf, a quarter each mostly low, even and mostly high, and a quarter in
+    which each word takes small values."""
     seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "big")
     rng = random.Random(seed)
     mask = (1 << count) - 1
@@ -251,10 +263,18 @@ def leaf_patterns(key, count):
     for _ in range(5):
         low &= rng.getrandbits(count)
         high |= rng.getrandbits(count)
-    third = count // 3
-    first = (1 << third) - 1
-    second = ((1 << (2 * third)) - 1) ^ first
-    return (low & first) | (rng.getrandbits(count) & second) | (high & (mask ^ first ^ second))
+    quarter = count // 4
+    first = (1 << quarter) - 1
+    second = first << quarter
+    third = first << (2 * quarter)
+    fourth = mask ^ first ^ second ^ third
+    match = WORD_BIT.match(key[1])
+    stem, bit = (match[1] + match[3], int(match[2])) if match else (key[1], 0)
+    if (stem, count) not in word_cache:
+        word_cache[(stem, count)] = word_values(stem, count - 3 * quarter)
+    small = sum((value >> bit & 1) << index for index, value in enumerate(word_cache[(stem, count)]))
+    return ((low & first) | (rng.getrandbits(count) & second) | (high & third)
+            | ((small << (3 * quarter)) & fourth))
 
 
 def sources(term):
@@ -457,9 +477,10 @@ def main():
         sys.exit(f"spare_patch: {len(missing)} registers are not in the routed netlist, such as {missing[0]}")
 
     # every input of every register and macro, and every output port, over the same patterns
-    count = 3 * START_PATTERNS
+    count = 4 * START_PATTERNS
     mask = (1 << count) - 1
     differing = {}
+    hits = {}
     sinks = [(name, pin) for name in sorted(old_registers) for pin in old.inputs(name)]
     old_nets = [old.inputs(name)[pin] for name, pin in sinks]
     new_nets = [new.inputs(name)[pin] for name, pin in sinks]
@@ -473,9 +494,11 @@ def main():
     for (name, pin), old_net, new_net in zip(sinks, old_nets, new_nets):
         if old_values[old_net] != new_values[new_net]:
             differing.setdefault(name, []).append(pin)
+            hits[name] = bin(old_values[old_net] ^ new_values[new_net]).count("1")
     for port in outputs:
         if old_values[port] != new_values[port]:
             sys.exit(f"spare_patch: output port {port} changed, which no register explains")
+
 
     scope = read_scope(args.scope)
     in_scope = {name for name in old_registers if any(fnmatch.fnmatchcase(name, pattern) for pattern in scope)}
@@ -501,7 +524,8 @@ def main():
     lines = [
         f"registers                            {len(old_registers)}",
         f"registers in the scope               {len(in_scope)}",
-        f"of which differ on random patterns   {len(differing)}",
+        f"random patterns compared an input    {count}",
+        f"registers whose next state changed   {len(differing)}",
         f"spare gates in the patch             {sum(solution['cost'] for solution in solutions)}",
         "",
     ]
@@ -516,6 +540,7 @@ def main():
             f"  routed data input    {solution['old']}",
             f"  correction           {function} " + ", ".join(f"{pin} {term_name(term)}"
                                                                  for pin, term in sorted(sources.items())),
+            f"  patterns that differ {hits.get(solution['register'], 0)} of {count}",
             f"  spare gates          {solution['cost']}",
             f"  sources' setup slack {solution['slack']}",
             f"  proved by z3 after   {solution['rounds']} rounds, {solution['patterns']} patterns",

@@ -32,6 +32,9 @@ r14-synth: r14-tree
 include eco/1v4/tests.mk
 include eco/1v4/gds.mk
 
+# the layer comparison reads the change's GDS as it stands, so make it first
+r14-check-gds r14-check-gds-bad: r14-eco
+
 # the metal-only change on the revision's routed layout: the patch onto the spare gates, proved
 # against the change's synthesis, then the new connections routed in the signal layers
 R14_RESULTS = $(R14_BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base
@@ -64,15 +67,19 @@ r14-eco: r13-gds r14-synth
 
 # the change's final netlist against its RTL
 .PHONY: r14-equiv
-r14-equiv: r14-synth
+r14-equiv: r14-eco
 	$(MAKE) --no-print-directory equiv NETLIST=$(R14_NETLIST) SYNTH_DIR=$(R14_SYNTH) EQUIV_DIR=$(R14_BUILD)/equiv \
 	  RTL_FILES="$(R14_RTL_FILES)"
 
-# a scope that leaves out a register that the change rewrites must stop the patch
+# a scope that leaves out either register that the change rewrites must stop the patch
 r14-patch-bad: r14-eco
+	mkdir -p $(R14_CHECKS)
 	! python3 scripts/spare_patch.py $(R14_PATCH_ARGS) --scope tests/cases/eco_1v4_scope_bad.txt \
 	  --patch $(R14_CHECKS)/patch-bad.tcl --report $(R14_CHECKS)/patch-bad.rpt 2>$(R14_CHECKS)/patch-bad.log
 	grep -q 'registers outside the scope changed, such as u_regs.read_data_q\[8\]' $(R14_CHECKS)/patch-bad.log
+	! python3 scripts/spare_patch.py $(R14_PATCH_ARGS) --scope tests/cases/eco_1v4_scope_bad_error.txt \
+	  --patch $(R14_CHECKS)/patch-bad.tcl --report $(R14_CHECKS)/patch-bad.rpt 2>$(R14_CHECKS)/patch-bad.log
+	grep -q 'registers outside the scope changed, such as u_regs.read_error_q' $(R14_CHECKS)/patch-bad.log
 
 # layout checks of the sign-off command on the change, with its frozen table
 .PHONY: r14-layout-checks
