@@ -329,3 +329,76 @@ exit, stage-two disable and enable, scan shift and capture with the gates'
 test enable on ``scan_en``, the gating setup at the slow corner, hold at the
 fast corner, and what a metal-only fix can do with the spare mix (any missing
 term, inversion or select, but no new flop, synchronizer or clock gate).
+
+Release 1.4 metal change
+------------------------
+
+The change of release 1.4 (specification, Read-only writes and the metal
+revision) was reviewed by a reviewer who had no part in it, given the
+requirements, that section, the interface description and the change order
+with its reports. The reviewer traced a write to each read-only address
+through the sequencer in the RTL and in the corrections, with a strobe in the
+same cycle and a core or cfg reset in each state of the sequencer, and proved
+the two corrected data inputs of the routed netlist equal to a next state
+derived from the RTL. The reviewer found no fault in the function, and four
+in its verification and documents, all fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The equivalence proof and the GDS layer report on disk were those of
+       an earlier run of the change, whose spare inputs tapped other nets,
+       because neither target depended on the change's layout. The record
+       said that the final netlist was proved.
+     - medium
+     - Both targets now depend on the change's layout and run again
+       whenever it is rebuilt.
+     - ``make r14-equiv`` and ``make r14-check-gds`` on the final layout
+       (runs/r14_signoff.rst)
+   * - E2
+     - The patch search compared the two syntheses outside its scope on
+       random patterns alone, and only 5 of its 12,288 patterns wrote a
+       read-only address in the PERFORM state. A change limited to a few
+       register addresses could pass the search unseen.
+     - medium
+     - A quarter of the patterns now give every register word a small value,
+       so each low address occurs in many patterns (54 of 16,384 patterns
+       now tell the error flag apart). A scope without either changed
+       register stops the patch. The proof of the final netlist against the
+       RTL covers every register.
+     - ``make r14-patch-bad`` (both scopes); ``make r14-equiv``
+   * - E3
+     - The documents said that the error flag is forced low at a read-only
+       address. The decode used is high at all sixteen register addresses,
+       writable ones too, which is correct only because release 1.4 refuses
+       no register access.
+     - low
+     - The specification and the record name the register-address decode
+       and say why it suffices.
+     - the reviewer's proof of the corrected data input
+   * - E4
+     - The specification said that the nets were routed in Metal2 to Metal5,
+       while the GDS comparison shows Metal1 and Via1 changed at the Via1
+       instances.
+     - low
+     - The specification names Metal1 under the Via1 cuts, and the
+       integration notes list Metal1 and Via1 among the changed masks.
+     - ``make r14-check-gds``
+
+The reviewer also worked, and found no fault in, an ID read after the change
+(0xCF52_0305) and every other register, scale-table and kernel read, the
+write enables of PENDING, the shadows and the budgets, a strobe in the cycle
+of a read-only write, a core or cfg reset in mid-access (argued from the
+logic, not simulated), scan shift and capture of the two scan flops, the
+fanout of the tapped and tie-low nets (at most 8), the slew on the tapped
+nets (at most 0.51 ns), and the setup slack through the tapped nets at the
+slow corner (net12510 +1.081 ns and _057758_ +0.680 ns with 5% derates).
+The reviewer did not simulate the read-only bench on the final netlist, nor
+check antennas, DRC or density.

@@ -335,6 +335,52 @@ What changes for the chip:
 Nothing else changes: the clocks, modes, resets, scan chains (16, the
 clk_core ones 714 to 716 flops long), supplies and test pins are as above.
 
+Release 1.4
+-----------
+
+Release 1.4 is revision 1.3 with one register change, made in the metal
+layers of revision 1.3's layout (specification, Read-only writes and the
+metal revision). A write to a read-only register (ID, STATUS, ENERGY_G,
+ENERGY_L, SPLIT, MISSED_S1, MISSED_S2) is acknowledged with ``cfg_err`` low
+and changes nothing, where revision 1.3 refuses it with ``cfg_err``. The ID
+reads 0xCF520305, so software can tell the two apart. Software that checks
+the version must accept 0x03.
+
+The base layers are revision 1.3's: the same cells in the same places, fill,
+taps and clock tree included, and the grid on Metal5, TopVia1 and TopMetal1
+is unchanged. Only the signal wiring differs. ``make r14-check-gds`` compares
+the two GDS files layer by layer, and these are the layers that differ, so
+these masks are made again:
+
+==========  =====  =================================================
+layer       GDS    what changed
+==========  =====  =================================================
+Metal1      8/0    the landing pads of Via1 at the rewired pins
+Via1        19/0   vias at the rewired pins
+Metal2      10/0   wires of the rewired nets
+Via2        29/0   vias of the rewired nets
+Metal3      30/0   wires of the rewired nets
+Via3        49/0   vias of the rewired nets
+Metal4      50/0   wires of the rewired nets
+Via4        66/0   vias of the rewired nets
+Metal5      67/0   wires of the rewired nets
+==========  =====  =================================================
+
+``make r14-views`` builds the views into build/cfr_1v4/views/ under the
+block's names, and ``make r14-check-views`` reads them back
+(runs/views_timing_cfr_1v4.rst). ``make r14-check-pins`` compares the
+abstract with release 1.1's: the die is 2,840.64 x 1,375.92 um in both, and
+all 191 pins have the same direction, use, layer and shapes (245 shapes).
+The chip takes release 1.4's timing models and SPEF, since fifteen nets were
+routed again. The clock tree is untouched, so the clock insertion at the port
+registers is revision 1.3's.
+
+Four spare cells are used, two in group 4, 3 and two in group 3, 2; the other
+348 stay as revision 1.3 left them (runs/eco_1v4.rst). The power is
+POWER_MW mW on the sustained workload at the typical corner, against 58.6 mW
+for revision 1.3. Nothing else changes: the clocks, modes, resets, scan
+chains, supplies, outline, pins and test pins are revision 1.3's.
+
 Four-CPG derivative
 -------------------
 

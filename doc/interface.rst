@@ -89,14 +89,16 @@ are ignored on write. "Shadow" registers are read back as written, and take
 effect at the next window strobe. Every register is cleared to its reset value
 by a core reset.
 
-The map is that of release 1.1. The frozen design in rtl/, release 1.0, gives
-version 0x01 and has no MISSED_S1 or MISSED_S2, so it refuses their addresses
-as unmapped. The change that adds them is kept in eco/1v1.
+The map is that of release 1.4, which answers a write to a read-only register
+without an error and gives version 0x03. Release 1.1 and revision 1.3 give
+version 0x02 and refuse such a write. The frozen design in rtl/, release 1.0,
+gives version 0x01 and has no MISSED_S1 or MISSED_S2, so it refuses their
+addresses as unmapped. The changes are kept in eco/1v1 and eco/1v4.
 
 =============  ===============  ======  ===========  ===================================================
 address        name             access  reset        fields
 =============  ===============  ======  ===========  ===================================================
-0x0000         ID               RO      0xCF52_02nn  31:16 0xCF52, 15:8 version 0x02, 7:0 CPGS_PER_STAGE
+0x0000         ID               RO      0xCF52_03nn  31:16 0xCF52, 15:8 version 0x03, 7:0 CPGS_PER_STAGE
 0x0001         CTRL             shadow  0x0000_0003  0 BYPASS, 1 STAGE2_EN
 0x0002         STATUS           RO      0x0000_0003  see below
 0x0004         S1_THRESHOLD     shadow  0x000F_FFFF  19:0 threshold T of stage one
@@ -154,11 +156,14 @@ An access is answered with ``cfg_err`` high, read data zero and no effect in
 each of these cases:
 
 * an address that the map does not list;
-* a write to a read-only register (ID, STATUS, ENERGY_G, ENERGY_L, SPLIT,
-  MISSED_S1, MISSED_S2);
 * a scale-table or kernel access while bypass is not in force;
 * a kernel access to a CPG number of CPGS_PER_STAGE or more, other than 7;
 * a kernel read with CPG number 7.
+
+A write to a read-only register (ID, STATUS, ENERGY_G, ENERGY_L, SPLIT,
+MISSED_S1, MISSED_S2) is acknowledged with ``cfg_err`` low and read data zero.
+It changes no register, snapshot, count or STATUS bit, and it does not set
+PENDING. Release 1.1 and revision 1.3 refuse it with ``cfg_err``.
 
 Concurrent events
 -----------------
@@ -178,7 +183,11 @@ read of ENERGY_G or ENERGY_L and a strobe    a read performed in the strobe's cy
 read of MISSED_S1 or MISSED_S2 and a strobe  a read performed in the strobe's cycle returns the old snapshot
 counted peak in the strobe's cycle           a peak decided in the cycle before the strobe's counts to the new window
 core reset in mid-window                     both counts and both snapshots are cleared, and the window in progress is lost
-write to MISSED_S1 or MISSED_S2              refused with cfg_err, read data zero, no effect on the count or the snapshot
+write to MISSED_S1 or MISSED_S2              acknowledged without cfg_err, read data zero, no effect on the count or the snapshot
+write to a read-only register and a strobe   the strobe updates the snapshots, SPLIT and STATUS as it would without the write, and PENDING
+in the same cycle                            stays as the strobe leaves it
+write to a read-only register in the first   acknowledged without cfg_err, no effect, as at any other time
+cycle after a core or cfg reset
 count at saturation                          further peaks leave the count at 0xFFFF, the next strobe copies 0xFFFF and the count restarts
 kernel or scale access outside bypass        refused with cfg_err, no effect
 kernel access started in the strobe cycle    completes normally, because the CPGs cannot read the SRAM until at least 8 cycles later

@@ -749,6 +749,73 @@ They carry no flop: a spare flop needs a clock branch and a place on a
 scan chain, and one left unclocked is a register with no clock for the
 sign-off command.
 
+Read-only writes and the metal revision
+---------------------------------------
+
+Release 1.4 answers a write to a read-only register (ID, STATUS, ENERGY_G,
+ENERGY_L, SPLIT, MISSED_S1 and MISSED_S2) as the chip's other blocks do. The
+write is acknowledged with ``cfg_err`` low and read data zero, and it changes
+nothing, PENDING included. Unmapped addresses and refused scale-table and
+kernel accesses still give ``cfg_err``. The ID version becomes 0x03
+(0xCF52_0305), so software can tell the metal revision from revision 1.3. All
+else is revision 1.3's: function, latency, ports, register map, clock gates,
+scan chains, outline and pins (doc/interface.rst gives the map).
+
+In the RTL the read-only term leaves the refusal, and a register write is
+qualified by the register being writable, so the write enables of the shadow
+registers and of PENDING keep their old function. Only two registers of the
+sequencer take a new next state: ``read_error_q``, which no longer rises for a
+read-only write, and bit 8 of ``read_data_q``, which carries the new version
+bit when ID is read. Every other register was compared between the two
+syntheses and is unchanged. The change is kept as patches in eco/1v4 on
+revision 1.3's patched copy.
+
+The change is made in the metal layers of revision 1.3's routed layout, as a
+change after the base masks would be. No cell is added, removed, moved or
+resized, and fill, taps, the clock tree and the grid stay as they are. Each
+changed register gets a correction in front of its data input, built from
+nets that the routed netlist already has:
+
+=====================  ==========================================================
+register               correction
+=====================  ==========================================================
+read_error_q           the old data input, forced low in the PERFORM state at
+                       any register address: a NAND2 of the two decodes selects
+                       the old input or the group's tie-low net in a MUX2
+read_data_q[8]         the old data input, forced high when ID is read in the
+                       PERFORM state: a NOR2 of the inverted ID decode and a
+                       sequencer decode drives both the select and the data
+                       input of a MUX2
+=====================  ==========================================================
+
+Release 1.4 refuses no access to a register address, so the first correction
+needs neither the write enable nor a read-only decode. The corrections are
+found by a search over the routed netlist's nets, fewest
+spare gates first, and each is proved equal to the new synthesis's next state
+for every input before it is used. A one-gate correction exists for neither
+register, since no single net of the routed netlist marks a read-only write
+or an ID read in the PERFORM state, so four spare gates are used. Each
+correction goes to the spare group nearest to its register and the driver of
+the register's old data input, with both gates in one group. The spare
+inputs leave their tie-low nets for the new nets, and a constant stays on the
+group's tie-low net. The router then lays the fifteen nets that changed in
+the signal layers, with Metal1 only under the Via1 cuts at the rewired pins,
+and with every other wire left as it was.
+
+The new paths stay within the clock. The worst is the ID bit: its old data
+input was already one of the longer paths of the sequencer, and now runs about
+300 um to the spare group and back, because the register file sits between
+groups of the 8 x 4 grid. The figures before and after the change at both
+corners are in runs/eco_1v4.rst.
+
+Spare cells after the change. The change used four of the 352 spare cells, in
+two groups. Two corrections of two gates each fit because every group holds a
+MUX2 and two NAND2 and NOR2. A correction that needs two MUX2, or a third
+input to a decode, would take a second group and a longer wire, and a fix that
+needs state can't be made at all, since the groups carry no flop. The grid
+pitch of about 350 by 330 um sets the shortest detour, about 300 um each way
+for the register file.
+
 Test
 ----
 
