@@ -48,6 +48,9 @@ release_1v3     make signoff, frozen       +0.457    0.000     +0.063      0    
 release_1v3     make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
 release_1v3     make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
 release_1v3     make signoff, cfr_1v3      +0.395    0.000     +0.075      0                0             not read
+eco_1v4_first   metal ECO, layout checks   +0.026    0.000     +0.075      0                0             not read
+eco_1v4         metal ECO, layout checks   +0.395    0.000     +0.075      0                0             not read
+r14_record      whole sign-off run         +0.395    0.000     +0.075      0                0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -101,3 +104,8 @@ Records of the runs that decided something:
   wrote its rows of runs/signoff.csv), with its slacks, main figures and own checks
 - ``release_1v3.rst``, the release run of ``make signoff`` on the 1.3 release commit: the four
   configurations, their slacks, main figures and the own checks
+- ``eco_1v4.rst``, the metal-only change of release 1.4 on revision 1.3's layout: the logic
+  difference, the spare cells used, the nets routed again, the changed paths before and after,
+  the layers that changed, and the first run that tapped a slow net (eco_1v4_first and eco_1v4)
+- ``r14_signoff.rst``, the sign-off runs of release 1.4's change in the working tree, with its
+  frozen table, slacks, main figures and own checks (r14_record)

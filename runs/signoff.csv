@@ -47,6 +47,22 @@ cfr_1v3,setup_slack_ns,0.394888
 cfr_1v3,synth_cells,93937
 cfr_1v3,timed_endpoints,67207
 cfr_1v3,wire_length_um,4.75062e+06
+cfr_1v4,bench_latency_cycles,296
+cfr_1v4,bench_throughput_pct,100
+cfr_1v4,cell_area_um2,1.5748e+06
+cfr_1v4,core_area_um2,3.72599e+06
+cfr_1v4,die_area_um2,3.90849e+06
+cfr_1v4,excepted_endpoints,352
+cfr_1v4,exceptions,12
+cfr_1v4,hold_slack_ns,0.075261
+cfr_1v4,latency_spread_cycles,0
+cfr_1v4,max_delays_ns,6.5
+cfr_1v4,period_ns,6.51
+cfr_1v4,power_mw,58.613
+cfr_1v4,setup_slack_ns,0.394889
+cfr_1v4,synth_cells,94015
+cfr_1v4,timed_endpoints,67207
+cfr_1v4,wire_length_um,4.75251e+06
 cfr_c4,bench_latency_cycles,296
 cfr_c4,bench_throughput_pct,100
 cfr_c4,cell_area_um2,1.36939e+06
