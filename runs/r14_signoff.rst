@@ -67,15 +67,17 @@ shadow-write case in cfr_regs, which the new write qualifier keeps every
 read-only address out of. The gate-level simulation of every run of the
 locked bench on the synthesized and the final netlist passed. The sign-off
 command runs the extra benches, the read-only bench among them, on the RTL
-alone, so the read-only bench has not run on the final netlist.
+alone, so ``make r14-checks`` also runs the read-only bench on the final
+netlist with the kit's cell models, where it passed (1,381 checks, 66
+read-only writes).
 
 Own checks
 ----------
 
 On the change's final layout (``make r14-checks``): floorplan (revision
 1.3's, which the base layers keep), latency 296 cycles on the copy, the
-four-state reset run and the scan shift through all 16 chains (10,815 flops)
-on the final netlist, the equivalence of the final netlist with the change's
+four-state reset run, the scan shift through all 16 chains (10,815 flops)
+and the read-only bench on the final netlist, the equivalence of the final netlist with the change's
 RTL (ports 2,920 points and registers 35,365 points, 41 s and 162 s), the GDS
 layer comparison and its bad copy, both bad scopes of the patch search, and
 the grid current (at most 58%, VSS Metal4 at the SRAM pins). All passed.

@@ -87,8 +87,8 @@ r14-layout-checks: r14-eco
 	signoff run signoff/cfr_1v4.toml --only $(LAYOUT_CHECKS),frozen --out build/signoff-layout-cfr_1v4 \
 	  $(R14_SIGNOFF_ARGS)
 
-# the project's own checks on the change's layout; the floorplan is revision 1.3's, which the
-# base layers keep
+# the project's own checks on the change's layout, the read-only bench on its final netlist among
+# them; the floorplan is revision 1.3's, which the base layers keep
 .PHONY: r14-checks r14-check-floorplan r14-check-netlist
 r14-checks: r14-check-floorplan r14-check-netlist r14-equiv r14-check-gds r14-check-gds-bad r14-patch-bad
 
@@ -102,6 +102,9 @@ r14-check-netlist:
 	  CHECKS=$(R14_CHECKS)
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(R14_NETLIST) BENCH_DIR=$(R14_TREE)/tests/tb \
 	  CHECKS=$(R14_CHECKS)
+	python3 scripts/simulate.py --simulator "$(NETLIST_SIMULATOR)" --top cfr_readonly_tb \
+	  --log $(R14_CHECKS)/readonly_netlist.log $(R14_NETLIST) $(R14_TREE)/tests/tb/cfr_tb_host.sv \
+	  $(R14_TESTS)/cfr_readonly_tb.sv +period_ns=6.51
 
 # CI, after the other levels: the change's tests run beside them, and the change on the
 # revision's layout once that is built, its checks three at a time
