@@ -377,8 +377,8 @@ registers is revision 1.3's.
 
 Four spare cells are used, two in group 4, 3 and two in group 3, 2; the other
 348 stay as revision 1.3 left them (runs/eco_1v4.rst). The power is
-POWER_MW mW on the sustained workload at the typical corner, against 58.6 mW
-for revision 1.3. Nothing else changes: the clocks, modes, resets, scan
+58.6 mW on the sustained workload at the typical corner, as for revision 1.3
+(runs/r14_signoff.rst). Nothing else changes: the clocks, modes, resets, scan
 chains, supplies, outline, pins and test pins are revision 1.3's.
 
 Four-CPG derivative

@@ -67,6 +67,9 @@ sign-off command's layout, timing and frozen checks on the change's layout,
 and ``make r14-checks`` the project's own: floorplan, latency, reset, scan
 shift, the equivalence of the final netlist with the copy's RTL, the GDS
 layers, and a scope that leaves out a changed register, which must stop the
-patch. ``make r14-views`` builds the hand-off views, ``make r14-check-views``
+patch. Their bad inputs are in tests/cases: gds_base_moved.py, which writes a
+copy of the GDS with one Activ shape moved, and eco_1v4_scope_bad.txt and
+eco_1v4_scope_bad_error.txt, each a scope without one changed register.
+``make r14-views`` builds the hand-off views, ``make r14-check-views``
 reads them back and ``make r14-check-pins`` compares the abstract's pins with
 release 1.1's (``make views`` builds that one).
