@@ -51,6 +51,11 @@ release_1v3     make signoff, cfr_1v3      +0.395    0.000     +0.075      0    
 eco_1v4_first   metal ECO, layout checks   +0.026    0.000     +0.075      0                0             not read
 eco_1v4         metal ECO, layout checks   +0.395    0.000     +0.075      0                0             not read
 r14_record      whole sign-off run         +0.395    0.000     +0.075      0                0             not read
+release_1v4     make signoff, frozen       +0.457    0.000     +0.063      0                0             not read
+release_1v4     make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
+release_1v4     make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
+release_1v4     make signoff, cfr_1v3      +0.395    0.000     +0.075      0                0             not read
+release_1v4     make signoff, cfr_1v4      +0.395    0.000     +0.075      0                0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -109,3 +114,5 @@ Records of the runs that decided something:
   the layers that changed, and the first run that tapped a slow net (eco_1v4_first and eco_1v4)
 - ``r14_signoff.rst``, the sign-off runs of release 1.4's change in the working tree, with its
   frozen table, slacks, main figures and own checks (r14_record)
+- ``release_1v4.rst``, the release run of ``make signoff`` on the 1.4 release commit: the five
+  configurations, their slacks, main figures and the own checks

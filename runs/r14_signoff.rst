@@ -29,11 +29,10 @@ Timing
 
 The worst slack of each mode and corner, in ns, against revision 1.3's
 r13_record. The change moves none of them. Hold is the least of hold,
-removal and output hold:
+removal and output hold, and each cell gives setup / hold:
 
 =====  =======  ================  ================
 mode   corner   cfr_1v3           cfr_1v4
-               setup / hold      setup / hold
 =====  =======  ================  ================
 func   slow     +0.395 / +0.245   +0.395 / +0.245
 func   typical  +1.999 / +0.146   +1.999 / +0.146
