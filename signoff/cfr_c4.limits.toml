@@ -6,7 +6,8 @@ kit = "ihp-sg13g2"
 cells = 210000
 
 [limits]
-ir_drop_pct = 3
+# the block's share of the 3% static drop on each rail; the chip's grid and package take the rest
+ir_drop_pct = 1
 
 [routing]
 top_layer = "Metal5"
