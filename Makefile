@@ -17,7 +17,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place cts route gds eco picture signoff early check-floorplan test ci clean signoff-r13 \
   check-latency check-reset check-scan check-grid-current equiv layout-checks views \
   check-release-layout check-release-layout-bad eco-map eco-tree eco-synth eco-test eco-equiv \
-  signoff-frozen signoff-eco signoff-c4 ci-block ci-c4
+  signoff-frozen signoff-eco signoff-c4
 
 all: place
 
@@ -148,7 +148,8 @@ eco-test: eco-tree
 	rm -rf $(BUILD)/eco-cases && cp -R $(ECO_TREE)/tests/cases $(BUILD)/eco-cases
 	cd $(ECO_TREE) && python3 model/gen_cases.py >../eco-cases.log
 	diff -r $(BUILD)/eco-cases $(ECO_TREE)/tests/cases
-	signoff run signoff/cfr_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff-test-$(ECO_NAME)
+	signoff run signoff/cfr_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff-test-$(ECO_NAME) \
+	  $(CHECK_SIGNOFF_ARGS)
 
 # the final netlist of the change against the patched RTL
 eco-equiv: eco-synth
@@ -305,6 +306,9 @@ signoff: eco
 # seven cores each, so that the two runs share the machine
 SIGNOFF_ARGS ?= -j 7
 
+# partial runs, such as CI's, take four cores, so that several share the machine
+CHECK_SIGNOFF_ARGS ?= -j 4
+
 signoff-frozen:
 	signoff run signoff/cfr.toml --out build/signoff/cfr $(SIGNOFF_ARGS)
 
@@ -322,9 +326,10 @@ signoff-r13:
 LAYOUT_CHECKS = slack,electrical,clocks,sdc,constrained,exceptions,routing,antenna,placement,macros,grid
 layout-checks: $(FINAL_STAGE)
 ifeq ($(CONFIG),cfr)
-	signoff run signoff/cfr_$(ECO_NAME).toml --only $(LAYOUT_CHECKS),frozen --out build/signoff-layout
+	signoff run signoff/cfr_$(ECO_NAME).toml --only $(LAYOUT_CHECKS),frozen --out build/signoff-layout \
+	  $(CHECK_SIGNOFF_ARGS)
 else
-	signoff run signoff/$(CONFIG).toml --only $(LAYOUT_CHECKS) --out build/signoff-layout-$(CONFIG)
+	signoff run signoff/$(CONFIG).toml --only $(LAYOUT_CHECKS) --out build/signoff-layout-$(CONFIG) $(CHECK_SIGNOFF_ARGS)
 endif
 
 check-floorplan: place
@@ -340,14 +345,25 @@ check-floorplan-bad:
 	done
 
 early: place
-	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place/$(LEVEL).def --out $(BUILD)/early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place/$(LEVEL).def --out $(BUILD)/early $(CHECK_SIGNOFF_ARGS)
 
 # model, vectors and testbench
-test:
-	python3 -m pytest -q model
-	python3 model/gen_cases.py >$(BUILD)-cases.log
-	git diff --exit-code --stat -- tests/cases
-	signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff-test
+.PHONY: test-vectors test-function
+test: test-vectors
+	$(MAKE) --no-print-directory test-function
+
+# the vectors are generated afresh in a copy, so that the checkout is never written while other
+# runs read it
+test-vectors:
+	python3 -m pytest -q -p no:cacheprovider model
+	rm -rf $(BUILD)/vectors && mkdir -p $(BUILD)/vectors/tests
+	rsync -a --exclude __pycache__ model $(BUILD)/vectors/
+	cp -R tests/cases $(BUILD)/vectors/tests/cases
+	cd $(BUILD)/vectors && python3 model/gen_cases.py >cases.log
+	diff -r tests/cases $(BUILD)/vectors/tests/cases
+
+test-function:
+	signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff-test $(CHECK_SIGNOFF_ARGS)
 
 # own checks beside the sign-off command
 CHECKS = $(BUILD)/checks
@@ -376,28 +392,47 @@ check-scan:
 check-grid-current:
 	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
 
-# what CI runs on every landing: the block, the derivative, the revision and the tests of release
-# 1.4 side by side, each in its own order, then release 1.4's change on the revision's layout
-ci:
-	$(MAKE) --no-print-directory -j4 -Oline ci-block ci-c4 ci-r13 ci-r14-tests
-	$(MAKE) --no-print-directory ci-r14
+# what CI runs on every landing: a test stream and a layout stream for each level, side by side,
+# and release 1.4's change on the revision's layout as soon as that is routed. Each patched copy is
+# made once, ahead of the streams that read it, and -o keeps any stream from making it again.
+# The test streams run at a lower priority, since the layout streams are the longest chains.
+CI_STREAMS = ci-block-tests ci-block-layout ci-c4-tests ci-c4-layout ci-r13-tests ci-r13-layout \
+  ci-r14-tests ci-r14-layout
+CI_TESTS = nice -n 10
 
-ci-block:
-	$(MAKE) -j1 test eco-tree-bad eco-test check-latency check-reset check-floorplan check-floorplan-bad early
-	$(MAKE) -j1 layout-checks
-	$(MAKE) -j1 check-release-layout check-release-layout-bad
-	$(MAKE) -j1 eco-equiv
-	$(MAKE) -j1 check-scan
+.PHONY: ci-block-tests ci-block-layout ci-c4-tests ci-c4-layout
+
+ci:
+	$(MAKE) --no-print-directory -j8 -Oline $(CI_STREAMS)
+
+# a step of CI, with its start and its duration in the log
+ci_step = @start=$$(date +%s); echo "ci: $(1) started at $$(date +%T)"; $(2); status=$$?; \
+  echo "ci: $(1) ended at $$(date +%T) after $$(( $$(date +%s) - start )) s with exit $$status"; exit $$status
+
+ci-block-tests: eco-tree
+	$(call ci_step,block vectors,$(CI_TESTS) $(MAKE) -j1 test-vectors)
+	$(call ci_step,block function,$(CI_TESTS) $(MAKE) -j1 test-function)
+	$(call ci_step,change tests,$(CI_TESTS) $(MAKE) -j1 -o eco-tree eco-tree-bad eco-test)
+	$(call ci_step,block latency,$(CI_TESTS) $(MAKE) -j1 check-latency check-floorplan-bad)
+
+ci-block-layout: eco-tree
+	$(call ci_step,block layout,$(MAKE) -j1 check-reset check-floorplan early)
+	$(call ci_step,change layout checks,$(MAKE) -j1 -o eco-tree layout-checks)
+	$(call ci_step,release layout,$(MAKE) -j1 check-release-layout check-release-layout-bad)
+	$(call ci_step,change equivalence,$(MAKE) -j1 -o eco-tree eco-equiv)
+	$(call ci_step,change scan,$(MAKE) -j1 check-scan)
 
 C4_LEVEL = $(MAKE) -j1 LEVEL=cfr_c4 BUILD=build/cfr_c4
 
-ci-c4:
-	$(MAKE) -j1 c4-test c4-tree-bad
-	$(C4_LEVEL) check-latency LATENCY_TREE=build/cfr_c4/tree
-	$(C4_LEVEL) check-floorplan early
-	$(C4_LEVEL) layout-checks
-	$(C4_LEVEL) equiv NETLIST=build/cfr_c4/gds/cfr_c4.v
-	$(MAKE) -j1 c4-check-reset c4-check-scan C4_NETLIST=build/cfr_c4/gds/cfr_c4.v
+ci-c4-tests: c4-tree
+	$(call ci_step,c4 tests,$(CI_TESTS) $(MAKE) -j1 -o c4-tree c4-test c4-tree-bad)
+	$(call ci_step,c4 latency,$(CI_TESTS) $(C4_LEVEL) check-latency LATENCY_TREE=build/cfr_c4/tree)
+
+ci-c4-layout: c4-tree
+	$(call ci_step,c4 layout,$(C4_LEVEL) check-floorplan early)
+	$(call ci_step,c4 layout checks,$(C4_LEVEL) layout-checks)
+	$(call ci_step,c4 equivalence,$(C4_LEVEL) equiv NETLIST=build/cfr_c4/gds/cfr_c4.v)
+	$(call ci_step,c4 reset and scan,$(MAKE) -j1 c4-check-reset c4-check-scan C4_NETLIST=build/cfr_c4/gds/cfr_c4.v)
 
 clean:
 	rm -rf $(BUILD)

@@ -96,9 +96,11 @@ r14-check-floorplan:
 	python3 scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(R13_BUILD)/floorplan/$(LEVEL).def --placed $(R13_BUILD)/place/$(LEVEL).def
 
+# the netlist is the change's, so the block's synthesis, which another CI stream may be running,
+# is left alone (-o synth)
 r14-check-netlist:
 	$(MAKE) --no-print-directory check-latency LATENCY_TREE=$(R14_TREE) CHECKS=$(R14_CHECKS)
-	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(R14_NETLIST) BENCH_DIR=$(R14_TREE)/tests/tb \
+	$(MAKE) --no-print-directory -o synth check-reset RESET_NETLIST=$(R14_NETLIST) BENCH_DIR=$(R14_TREE)/tests/tb \
 	  CHECKS=$(R14_CHECKS)
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(R14_NETLIST) BENCH_DIR=$(R14_TREE)/tests/tb \
 	  CHECKS=$(R14_CHECKS)
@@ -106,15 +108,15 @@ r14-check-netlist:
 	  --log $(R14_CHECKS)/readonly_netlist.log $(R14_NETLIST) $(R14_TREE)/tests/tb/cfr_tb_host.sv \
 	  $(R14_TESTS)/cfr_readonly_tb.sv +period_ns=6.51
 
-# CI, after the other levels: the change's tests run beside them, and the change on the
-# revision's layout once that is built, its checks three at a time
-.PHONY: ci-r14-tests ci-r14
-ci-r14-tests:
-	$(MAKE) -j1 r14-test r14-tree-bad r14-readonly-bench-bad
+# CI: the change's tests beside the other levels, and the change on the revision's layout once
+# that is routed, its checks three at a time; neither copy is made again while other streams read it
+.PHONY: ci-r14-tests ci-r14-layout
+ci-r14-tests: r14-tree
+	$(call ci_step,r14 tests,$(CI_TESTS) $(MAKE) -j1 -o r14-tree r14-test r14-tree-bad r14-readonly-bench-bad)
 
-ci-r14:
-	$(MAKE) -j1 r14-eco
-	$(MAKE) -j3 -Oline r14-layout-checks r14-checks
+ci-r14-layout: r14-tree ci-r13-routed
+	$(call ci_step,r14 change,$(MAKE) -j1 -o r13-gds -o r14-tree r14-eco)
+	$(call ci_step,r14 checks,$(MAKE) -j3 -Oline -o r13-gds -o r14-tree r14-layout-checks r14-checks)
 
 .PHONY: signoff-r14
 signoff-r14:

@@ -7,7 +7,7 @@ R13_NETLIST ?= $(R13_BUILD)/gds/cfr.v
 R13_SIGNOFF_ARGS ?= -j 4
 R13_LEVEL = $(MAKE) -j1 REVISION=1v3
 
-.PHONY: r13-tree r13-tree-bad r13-test r13-gds r13-checks ci-r13
+.PHONY: r13-tree r13-tree-bad r13-test r13-gds r13-checks
 
 r13-tree:
 	$(call patched_copy,$(R13_TREE),eco/1v1/*.patch $(R13)/*.patch)
@@ -42,13 +42,19 @@ r13-checks:
 	$(R13_LEVEL) check-scan SCAN_NETLIST=$(R13_NETLIST) BENCH_DIR=$(R13_TREE)/tests/tb
 	$(R13_LEVEL) equiv NETLIST=$(R13_NETLIST)
 
-# CI: tests, layout through detailed routing, early and layout checks of the sign-off command, and
-# the own checks with the equivalence of the routed netlist
-ci-r13:
-	$(MAKE) -j1 r13-test r13-tree-bad
-	$(R13_LEVEL) early
-	$(R13_LEVEL) layout-checks
-	$(MAKE) -j1 r13-checks
+# CI: tests beside the layout through detailed routing, then early and layout checks of the
+# sign-off command and the own checks with the equivalence of the routed netlist
+.PHONY: ci-r13-tests ci-r13-routed ci-r13-layout
+ci-r13-tests: r13-tree
+	$(call ci_step,r13 tests,$(CI_TESTS) $(MAKE) -j1 -o r13-tree r13-test r13-tree-bad)
+
+ci-r13-routed: r13-tree
+	$(call ci_step,r13 layout,$(R13_LEVEL) gds)
+
+ci-r13-layout: ci-r13-routed
+	$(call ci_step,r13 early,$(R13_LEVEL) early)
+	$(call ci_step,r13 layout checks,$(R13_LEVEL) layout-checks)
+	$(call ci_step,r13 own checks,$(MAKE) -j1 r13-checks)
 
 # the revision's abstract carries release 1.1's pins, so that it drops into the chip unchanged
 R13_REFERENCE_LEF ?= build/cfr/views/cfr.lef
