@@ -266,6 +266,20 @@ clock-report: $(FINAL_STAGE)
 	$(CLOCK_ENV) CFR_CLOCK_CORNER=fast CFR_CLOCK_LIBS="$(FAST_VIEW_LIBS)" CFR_CLOCK_REPORT=$(CLOCK_DIR)/clock_fast.rpt \
 	  $(REPORT_TOOL) flow/report_clock.tcl >$(CLOCK_DIR)/clock_fast.log
 
+# setup slack of the SRAM read paths of a final layout, with the slow parasitics of its sign-off run
+# and the flow's slow libraries; OpenROAD runs it, since it runs the sign-off helper itself
+SRAM_READ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: sram-reads
+sram-reads:
+	mkdir -p $(CHECKS)
+	CFR_SRAM_LIBS="$(SRAM_READ_LIBS)" CFR_SRAM_LEFS="$(VIEW_LEFS)" CFR_DEF=$(FINAL)/$(LEVEL).def \
+	  CFR_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef CFR_SDC=constraints/cfr_func.sdc \
+	  CFR_REPORT=$(CHECKS)/sram_reads.rpt \
+	  openroad -exit -no_init -no_splash -threads 1 flow/report_sram_reads.tcl >$(CHECKS)/sram_reads.log
+
 # equivalence of a netlist with the RTL, the synthesized one unless NETLIST names another
 NETLIST ?= $(BUILD)/synth/$(LEVEL).v
 
@@ -302,6 +316,11 @@ signoff: eco
 	$(R13_LEVEL) check-grid-current SIGNOFF_RUN=build/signoff/cfr_1v3
 	$(MAKE) -j1 r14-checks
 	$(MAKE) -j1 check-grid-current SIGNOFF_RUN=build/signoff/cfr_1v4
+	$(MAKE) sram-reads FINAL=$(BUILD)/gds
+	$(MAKE) sram-reads SIGNOFF_RUN=build/signoff/cfr_$(ECO_NAME) CHECKS=$(ECO_CHECKS)
+	$(C4_LEVEL) sram-reads SIGNOFF_RUN=build/signoff/cfr_c4
+	$(R13_LEVEL) sram-reads SIGNOFF_RUN=build/signoff/cfr_1v3
+	$(R14_LEVEL) sram-reads SIGNOFF_RUN=build/signoff/cfr_1v4 CHECKS=$(R14_CHECKS)
 
 # seven cores each, so that the two runs share the machine
 SIGNOFF_ARGS ?= -j 7
@@ -396,24 +415,27 @@ check-grid-current:
 # and release 1.4's change on the revision's layout as soon as that is routed. Each patched copy is
 # made once, ahead of the streams that read it, and -o keeps any stream from making it again.
 # The test streams run at a lower priority, since the layout streams are the longest chains.
-CI_STREAMS = ci-block-tests ci-block-layout ci-c4-tests ci-c4-layout ci-r13-tests ci-r13-layout \
-  ci-r14-tests ci-r14-layout
+CI_STREAMS = ci-block-tests ci-change-tests ci-block-layout ci-c4-tests ci-c4-layout ci-r13-tests \
+  ci-r13-layout ci-r14-tests ci-r14-layout
 CI_TESTS = nice -n 10
 
-.PHONY: ci-block-tests ci-block-layout ci-c4-tests ci-c4-layout
+.PHONY: ci-block-tests ci-change-tests ci-block-layout ci-c4-tests ci-c4-layout
 
 ci:
-	$(MAKE) --no-print-directory -j8 -Oline $(CI_STREAMS)
+	$(MAKE) --no-print-directory -j9 -Oline $(CI_STREAMS)
 
-# a step of CI, with its start and its duration in the log
+# a step of CI, with its start, its duration and the processor time of its commands in the log
 ci_step = @start=$$(date +%s); echo "ci: $(1) started at $$(date +%T)"; $(2); status=$$?; \
-  echo "ci: $(1) ended at $$(date +%T) after $$(( $$(date +%s) - start )) s with exit $$status"; exit $$status
+  echo "ci: $(1) ended at $$(date +%T) after $$(( $$(date +%s) - start )) s with exit $$status," \
+  "$$(awk '{ print ($$16 + $$17) / 100 }' /proc/$$$$/stat) s of processor time"; exit $$status
 
-ci-block-tests: eco-tree
+ci-block-tests:
 	$(call ci_step,block vectors,$(CI_TESTS) $(MAKE) -j1 test-vectors)
 	$(call ci_step,block function,$(CI_TESTS) $(MAKE) -j1 test-function)
-	$(call ci_step,change tests,$(CI_TESTS) $(MAKE) -j1 -o eco-tree eco-tree-bad eco-test)
 	$(call ci_step,block latency,$(CI_TESTS) $(MAKE) -j1 check-latency check-floorplan-bad)
+
+ci-change-tests: eco-tree
+	$(call ci_step,change tests,$(CI_TESTS) $(MAKE) -j1 -o eco-tree eco-tree-bad eco-test)
 
 ci-block-layout: eco-tree
 	$(call ci_step,block layout,$(MAKE) -j1 check-reset check-floorplan early)
