@@ -267,7 +267,7 @@ clock-report: $(FINAL_STAGE)
 	  $(REPORT_TOOL) flow/report_clock.tcl >$(CLOCK_DIR)/clock_fast.log
 
 # setup slack of the SRAM read paths of a final layout, with the slow parasitics of its sign-off run
-# and the flow's slow libraries; OpenROAD runs it, since it runs the sign-off helper itself
+# and the flow's slow libraries
 SRAM_READ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -278,7 +278,7 @@ sram-reads:
 	CFR_SRAM_LIBS="$(SRAM_READ_LIBS)" CFR_SRAM_LEFS="$(VIEW_LEFS)" CFR_DEF=$(FINAL)/$(LEVEL).def \
 	  CFR_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef CFR_SDC=constraints/cfr_func.sdc \
 	  CFR_REPORT=$(CHECKS)/sram_reads.rpt \
-	  openroad -exit -no_init -no_splash -threads 1 flow/report_sram_reads.tcl >$(CHECKS)/sram_reads.log
+	  $(REPORT_TOOL) flow/report_sram_reads.tcl >$(CHECKS)/sram_reads.log
 
 # equivalence of a netlist with the RTL, the synthesized one unless NETLIST names another
 NETLIST ?= $(BUILD)/synth/$(LEVEL).v
@@ -325,8 +325,11 @@ signoff: eco
 # seven cores each, so that the two runs share the machine
 SIGNOFF_ARGS ?= -j 7
 
-# partial runs, such as CI's, take four cores, so that several share the machine
+# partial runs, such as CI's, take four cores, so that several share the machine, and the layout
+# checks three, because four of them at once with four sessions each came within 4 GB of the
+# machine's memory
 CHECK_SIGNOFF_ARGS ?= -j 4
+LAYOUT_SIGNOFF_ARGS ?= -j 3
 
 signoff-frozen:
 	signoff run signoff/cfr.toml --out build/signoff/cfr $(SIGNOFF_ARGS)
@@ -346,9 +349,9 @@ LAYOUT_CHECKS = slack,electrical,clocks,sdc,constrained,exceptions,routing,anten
 layout-checks: $(FINAL_STAGE)
 ifeq ($(CONFIG),cfr)
 	signoff run signoff/cfr_$(ECO_NAME).toml --only $(LAYOUT_CHECKS),frozen --out build/signoff-layout \
-	  $(CHECK_SIGNOFF_ARGS)
+	  $(LAYOUT_SIGNOFF_ARGS)
 else
-	signoff run signoff/$(CONFIG).toml --only $(LAYOUT_CHECKS) --out build/signoff-layout-$(CONFIG) $(CHECK_SIGNOFF_ARGS)
+	signoff run signoff/$(CONFIG).toml --only $(LAYOUT_CHECKS) --out build/signoff-layout-$(CONFIG) $(LAYOUT_SIGNOFF_ARGS)
 endif
 
 check-floorplan: place

@@ -85,7 +85,7 @@ r14-patch-bad: r14-eco
 .PHONY: r14-layout-checks
 r14-layout-checks: r14-eco
 	signoff run signoff/cfr_1v4.toml --only $(LAYOUT_CHECKS),frozen --out build/signoff-layout-cfr_1v4 \
-	  $(R14_SIGNOFF_ARGS)
+	  $(LAYOUT_SIGNOFF_ARGS)
 
 # the project's own checks on the change's layout, the read-only bench on its final netlist among
 # them; the floorplan is revision 1.3's, which the base layers keep
