@@ -414,18 +414,20 @@ check-scan:
 check-grid-current:
 	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
 
-# what CI runs on every landing: a test stream and a layout stream for each level, side by side,
-# and release 1.4's change on the revision's layout as soon as that is routed. Each patched copy is
-# made once, ahead of the streams that read it, and -o keeps any stream from making it again.
-# The test streams run at a lower priority, since the layout streams are the longest chains.
-CI_STREAMS = ci-block-tests ci-change-tests ci-block-layout ci-c4-tests ci-c4-layout ci-r13-tests \
-  ci-r13-layout ci-r14-tests ci-r14-layout
+# what CI runs on every landing: for each level a test stream, a layout stream and its early
+# sign-off run beside it once the layout is placed, and release 1.4's change on the revision's
+# layout as soon as that is routed. Each patched copy and each placement is made once, ahead of the
+# streams that read it, and -o keeps any stream from making it again. The test streams run at a
+# lower priority, since the layout streams are the longest chains.
+CI_STREAMS = ci-block-tests ci-change-tests ci-block-layout ci-block-early ci-c4-tests ci-c4-layout \
+  ci-c4-early ci-r13-tests ci-r13-layout ci-r13-early ci-r14-tests ci-r14-layout
 CI_TESTS = nice -n 10
 
-.PHONY: ci-block-tests ci-change-tests ci-block-layout ci-c4-tests ci-c4-layout
+.PHONY: ci-block-tests ci-change-tests ci-block-placed ci-block-layout ci-block-early ci-c4-tests \
+  ci-c4-placed ci-c4-layout ci-c4-early
 
 ci:
-	$(MAKE) --no-print-directory -j9 -Oline $(CI_STREAMS)
+	$(MAKE) --no-print-directory -j12 -Oline $(CI_STREAMS)
 
 # a step of CI, with its start, its duration and the processor time of its commands in the log
 ci_step = @start=$$(date +%s); echo "ci: $(1) started at $$(date +%T)"; $(2); status=$$?; \
@@ -440,8 +442,13 @@ ci-block-tests:
 ci-change-tests: eco-tree
 	$(call ci_step,change tests,$(CI_TESTS) $(MAKE) -j1 -o eco-tree eco-tree-bad eco-test)
 
-ci-block-layout: eco-tree
-	$(call ci_step,block layout,$(MAKE) -j1 check-reset check-floorplan early)
+ci-block-placed:
+	$(call ci_step,block layout,$(MAKE) -j1 check-reset check-floorplan)
+
+ci-block-early: ci-block-placed
+	$(call ci_step,block early,$(MAKE) -j1 -o place early)
+
+ci-block-layout: ci-block-placed eco-tree
 	$(call ci_step,change layout checks,$(MAKE) -j1 -o eco-tree layout-checks)
 	$(call ci_step,release layout,$(MAKE) -j1 check-release-layout check-release-layout-bad)
 	$(call ci_step,change equivalence,$(MAKE) -j1 -o eco-tree eco-equiv)
@@ -453,8 +460,13 @@ ci-c4-tests: c4-tree
 	$(call ci_step,c4 tests,$(CI_TESTS) $(MAKE) -j1 -o c4-tree c4-test c4-tree-bad)
 	$(call ci_step,c4 latency,$(CI_TESTS) $(C4_LEVEL) check-latency LATENCY_TREE=build/cfr_c4/tree)
 
-ci-c4-layout: c4-tree
-	$(call ci_step,c4 layout,$(C4_LEVEL) check-floorplan early)
+ci-c4-placed: c4-tree
+	$(call ci_step,c4 layout,$(C4_LEVEL) check-floorplan)
+
+ci-c4-early: ci-c4-placed
+	$(call ci_step,c4 early,$(C4_LEVEL) -o place early)
+
+ci-c4-layout: ci-c4-placed
 	$(call ci_step,c4 layout checks,$(C4_LEVEL) layout-checks)
 	$(call ci_step,c4 equivalence,$(C4_LEVEL) equiv NETLIST=build/cfr_c4/gds/cfr_c4.v)
 	$(call ci_step,c4 reset and scan,$(MAKE) -j1 c4-check-reset c4-check-scan C4_NETLIST=build/cfr_c4/gds/cfr_c4.v)

@@ -42,17 +42,19 @@ r13-checks:
 	$(R13_LEVEL) check-scan SCAN_NETLIST=$(R13_NETLIST) BENCH_DIR=$(R13_TREE)/tests/tb
 	$(R13_LEVEL) equiv NETLIST=$(R13_NETLIST)
 
-# CI: tests beside the layout through detailed routing, then early and layout checks of the
-# sign-off command and the own checks with the equivalence of the routed netlist
-.PHONY: ci-r13-tests ci-r13-routed ci-r13-layout
+# CI: tests beside the layout through detailed routing, then the early run of the sign-off command
+# beside its layout checks and the own checks with the equivalence of the routed netlist
+.PHONY: ci-r13-tests ci-r13-routed ci-r13-layout ci-r13-early
 ci-r13-tests: r13-tree
 	$(call ci_step,r13 tests,$(CI_TESTS) $(MAKE) -j1 -o r13-tree r13-test r13-tree-bad)
 
 ci-r13-routed: r13-tree
 	$(call ci_step,r13 layout,$(R13_LEVEL) gds)
 
+ci-r13-early: ci-r13-routed
+	$(call ci_step,r13 early,$(R13_LEVEL) -o place early)
+
 ci-r13-layout: ci-r13-routed
-	$(call ci_step,r13 early,$(R13_LEVEL) early)
 	$(call ci_step,r13 layout checks,$(R13_LEVEL) layout-checks)
 	$(call ci_step,r13 own checks,$(MAKE) -j1 r13-checks)
 
