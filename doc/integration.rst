@@ -240,6 +240,41 @@ scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 The macro has no typical-corner model, and the SRAMs' fast views are
 characterized at -55 C, against -40 C for the cells.
 
+Frequency headroom
+------------------
+
+The SRAMs bound how fast any configuration of the macro can be clocked while
+each read takes one cycle. The kit's slow Liberty gives both macros a
+clock-to-output delay of about 5.30 ns, 5.56 to 5.58 ns with the 5% late
+derate. Each macro's read data go straight to capture flip-flops at its pins,
+so only the flops' setup time (0.32 ns), the setup uncertainty (0.2 ns) and
+the clock skew between macro and flop remain in the path.
+
+The table gives the worst setup slack of the read paths at the slow corner in
+functional mode and the clk_core period below which the worse of them fails
+(6.510 ns less its slack). The figures come from ``make sram-reads``
+(flow/report_sram_reads.tcl) on the layouts of the release run 1.4, each with
+the slow-corner parasitics that its sign-off run extracted. ``make signoff``
+runs the same report for each configuration. In each session the worst slack
+over all paths lies within 2 ps of the sign-off figure in the last column.
+
+=============  ===============  ==============  =====================  ===================
+configuration  delay-line SRAM  kernel SRAM     read paths fail below  worst path, sign-off
+=============  ===============  ==============  =====================  ===================
+cfr            +0.478 ns        +0.982 ns       6.032 ns (165.8 MHz)   +0.457 ns
+cfr_1v1        +0.479 ns        +0.982 ns       6.031 ns (165.8 MHz)   +0.446 ns
+cfr_c4         +0.413 ns        +0.969 ns       6.097 ns (164.0 MHz)   +0.259 ns
+cfr_1v3        +0.488 ns        +0.974 ns       6.022 ns (166.1 MHz)   +0.395 ns
+cfr_1v4        +0.488 ns        +0.974 ns       6.022 ns (166.1 MHz)   +0.395 ns
+=============  ===============  ==============  =====================  ===================
+
+The delay lines' two-port SRAMs bind in every configuration. Each layout's
+worst path fails first, below 6.05 to 6.25 ns, and could be closed again, but
+the read paths would stay: no layout with these memories can be clocked above
+about 166 MHz with single-cycle reads, 8% over 153.6 MHz. A faster clock needs
+faster memories or a read scheme that gives each read two cycles, which
+changes the RTL and its latency budget.
+
 Changes from release 1.0
 ------------------------
 
