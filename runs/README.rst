@@ -116,3 +116,5 @@ Records of the runs that decided something:
   frozen table, slacks, main figures and own checks (r14_record)
 - ``release_1v4.rst``, the release run of ``make signoff`` on the 1.4 release commit: the five
   configurations, their slacks, main figures and the own checks
+- ``ci_time.rst``, CI's time at release 1.4.1: where the release 1.4 CI stood idle, the graph of
+  streams that replaced its four jobs, and four measured runs (ci_graph_1 to ci_graph_4)

@@ -80,8 +80,8 @@ g     for each read-only register, a write raised in the first clk_cfg cycle   8
 ====  ========================================================================  ==============
 
 The cycle in which an access is performed is not seen at the ports. At every
-phase tried (poppy seeds 1 to 5), a planted fault that leaves PENDING set by a
-read-only write performed in the strobe's cycle was caught by the write
+phase tried (simulator seeds 1 to 5), a planted fault that leaves PENDING set
+by a read-only write performed in the strobe's cycle was caught by the write
 raised 3 cycles before the strobe, and by no other.
 
 Not checked
