@@ -253,8 +253,8 @@ the clock skew between macro and flop remain in the path.
 The table gives the worst setup slack of the read paths at the slow corner in
 functional mode and the clk_core period below which the worse of them fails
 (6.510 ns less its slack). The figures come from ``make sram-reads``
-(flow/report_sram_reads.tcl) on the layouts of the release run 1.4, each with
-the slow-corner parasitics that its sign-off run extracted. ``make signoff``
+(flow/report_sram_reads.tcl) on the layouts of the release run 1.4.1, each
+with the slow-corner parasitics that its sign-off run extracted. ``make signoff``
 runs the same report for each configuration. In each session the worst slack
 over all paths lies within 2 ps of the sign-off figure in the last column.
 

@@ -56,6 +56,11 @@ release_1v4     make signoff, the change   +0.446    0.000     +0.063      22 tr
 release_1v4     make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
 release_1v4     make signoff, cfr_1v3      +0.395    0.000     +0.075      0                0             not read
 release_1v4     make signoff, cfr_1v4      +0.395    0.000     +0.075      0                0             not read
+release_1v4v1   make signoff, frozen       +0.457    0.000     +0.063      0                0             not read
+release_1v4v1   make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
+release_1v4v1   make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
+release_1v4v1   make signoff, cfr_1v3      +0.395    0.000     +0.075      0                0             not read
+release_1v4v1   make signoff, cfr_1v4      +0.395    0.000     +0.075      0                0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -116,5 +121,8 @@ Records of the runs that decided something:
   frozen table, slacks, main figures and own checks (r14_record)
 - ``release_1v4.rst``, the release run of ``make signoff`` on the 1.4 release commit: the five
   configurations, their slacks, main figures and the own checks
+- ``release_1v4v1.rst``, the release run of ``make signoff`` on the 1.4.1 release commit: the
+  five configurations under the 1% static-drop limit, their slacks, main figures, SRAM read
+  paths and the own checks
 - ``ci_time.rst``, CI's time at release 1.4.1: where the release 1.4 CI stood idle, the graph of
   streams that replaced its four jobs, and four measured runs (ci_graph_1 to ci_graph_4)
