@@ -148,6 +148,7 @@ eco-test: eco-tree
 	rm -rf $(BUILD)/eco-cases && cp -R $(ECO_TREE)/tests/cases $(BUILD)/eco-cases
 	cd $(ECO_TREE) && python3 model/gen_cases.py >../eco-cases.log
 	diff -r $(BUILD)/eco-cases $(ECO_TREE)/tests/cases
+	$(MAKE) --no-print-directory eco-check-sram-enables
 	signoff run signoff/cfr_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff-test-$(ECO_NAME) \
 	  $(CHECK_SIGNOFF_ARGS)
 
@@ -305,6 +306,10 @@ signoff: eco
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/eco/$(LEVEL).v CHECKS=$(ECO_CHECKS)
 	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/gds/$(LEVEL).v
 	$(MAKE) check-reset RESET_NETLIST=$(BUILD)/eco/$(LEVEL).v CHECKS=$(ECO_CHECKS)
+	$(MAKE) check-sram-enables check-sram-enables-bad
+	$(MAKE) check-sram-enables SRAM_NETLIST=$(BUILD)/gds/$(LEVEL).v
+	$(MAKE) eco-check-sram-enables
+	$(MAKE) eco-check-sram-enables SRAM_NETLIST=$(BUILD)/eco/$(LEVEL).v
 	$(MAKE) equiv NETLIST=$(BUILD)/gds/$(LEVEL).v
 	$(MAKE) eco-equiv
 	$(C4_LEVEL) check-floorplan clock-report
@@ -312,6 +317,9 @@ signoff: eco
 	$(C4_LEVEL) check-grid-current SIGNOFF_RUN=build/signoff/cfr_c4
 	$(MAKE) -j1 c4-check-scan c4-check-reset C4_NETLIST=build/cfr_c4/gds/cfr_c4.v
 	$(C4_LEVEL) equiv NETLIST=build/cfr_c4/gds/cfr_c4.v
+	$(MAKE) -j1 c4-check-sram-enables
+	$(MAKE) -j1 c4-check-sram-enables SRAM_NETLIST=build/cfr_c4/gds/cfr_c4.v
+	$(MAKE) -j1 r13-check-sram-enables r14-check-sram-enables
 	$(MAKE) -j1 r13-checks
 	$(R13_LEVEL) check-grid-current SIGNOFF_RUN=build/signoff/cfr_1v3
 	$(MAKE) -j1 r14-checks
@@ -373,6 +381,7 @@ early: place
 .PHONY: test-vectors test-function
 test: test-vectors
 	$(MAKE) --no-print-directory test-function
+	$(MAKE) --no-print-directory check-sram-enables
 
 # the vectors are generated afresh in a copy, so that the checkout is never written while other
 # runs read it
@@ -414,6 +423,33 @@ check-scan:
 check-grid-current:
 	python3 scripts/check_grid_current.py --run $(SIGNOFF_RUN) --lef $(TECH_LEF)
 
+# every run of each bench of a sign-off configuration that holds the design, with the SRAM enable
+# checker bound in, on the configuration's RTL, or on SRAM_NETLIST where that is given
+SRAM_CHECK_CONFIG ?= signoff/$(CONFIG).toml
+SRAM_CHECKER = tests/checkers/cfr_sram_enable_check.sv
+SRAM_NETLIST ?=
+
+.PHONY: check-sram-enables eco-check-sram-enables
+check-sram-enables:
+	python3 scripts/check_sram_enables.py --config $(SRAM_CHECK_CONFIG) --checker $(SRAM_CHECKER) \
+	  $(if $(SRAM_NETLIST),--simulator "$(NETLIST_SIMULATOR)" --netlist $(SRAM_NETLIST) \
+	  --out $(CHECKS)/sram-enables-netlist,--simulator "$(SIMULATOR)" --out $(CHECKS)/sram-enables)
+
+# the kernel enable without the sequencer's term, planted in a copy, must fail the check at the
+# kernel SRAMs' A_MEN
+.PHONY: check-sram-enables-bad
+check-sram-enables-bad:
+	$(call patched_copy,$(CHECKS)/sram-enables-bad/tree,tests/cases/faults/kernel_enable_without_sequencer.patch)
+	! python3 scripts/check_sram_enables.py --config signoff/cfr.toml --checker $(SRAM_CHECKER) \
+	  --simulator "$(SIMULATOR)" --tree $(CHECKS)/sram-enables-bad/tree --out $(CHECKS)/sram-enables-bad/runs \
+	  >$(CHECKS)/sram-enables-bad/check.log
+	grep -q 'u_kernel.u_sram.u_sram_check_a: A_MEN is 1 at the first edge after the core reset fell' \
+	  $(CHECKS)/sram-enables-bad/check.log
+	grep -q '^SRAM ENABLES FAIL$$' $(CHECKS)/sram-enables-bad/check.log
+
+eco-check-sram-enables:
+	$(MAKE) --no-print-directory check-sram-enables SRAM_CHECK_CONFIG=signoff/cfr_$(ECO_NAME).toml CHECKS=$(ECO_CHECKS)
+
 # what CI runs on every landing: for each level a test stream, a layout stream and its early
 # sign-off run beside it once the layout is placed, and release 1.4's change on the revision's
 # layout as soon as that is routed. Each patched copy and each placement is made once, ahead of the
@@ -438,6 +474,7 @@ ci-block-tests:
 	$(call ci_step,block vectors,$(CI_TESTS) $(MAKE) -j1 test-vectors)
 	$(call ci_step,block function,$(CI_TESTS) $(MAKE) -j1 test-function)
 	$(call ci_step,block latency,$(CI_TESTS) $(MAKE) -j1 check-latency check-floorplan-bad)
+	$(call ci_step,block sram enables,$(CI_TESTS) $(MAKE) -j1 check-sram-enables check-sram-enables-bad)
 
 ci-change-tests: eco-tree
 	$(call ci_step,change tests,$(CI_TESTS) $(MAKE) -j1 -o eco-tree eco-tree-bad eco-test)
@@ -453,6 +490,8 @@ ci-block-layout: ci-block-placed eco-tree
 	$(call ci_step,release layout,$(MAKE) -j1 check-release-layout check-release-layout-bad)
 	$(call ci_step,change equivalence,$(MAKE) -j1 -o eco-tree eco-equiv)
 	$(call ci_step,change scan,$(MAKE) -j1 check-scan)
+	$(call ci_step,block and change sram enables on the netlists,$(MAKE) -j1 check-sram-enables \
+	  SRAM_NETLIST=$(BUILD)/gds/$(LEVEL).v && $(MAKE) -j1 eco-check-sram-enables SRAM_NETLIST=$(BUILD)/eco/$(LEVEL).v)
 
 C4_LEVEL = $(MAKE) -j1 LEVEL=cfr_c4 BUILD=build/cfr_c4
 
@@ -470,6 +509,7 @@ ci-c4-layout: ci-c4-placed
 	$(call ci_step,c4 layout checks,$(C4_LEVEL) layout-checks)
 	$(call ci_step,c4 equivalence,$(C4_LEVEL) equiv NETLIST=build/cfr_c4/gds/cfr_c4.v)
 	$(call ci_step,c4 reset and scan,$(MAKE) -j1 c4-check-reset c4-check-scan C4_NETLIST=build/cfr_c4/gds/cfr_c4.v)
+	$(call ci_step,c4 sram enables on the netlist,$(MAKE) -j1 c4-check-sram-enables SRAM_NETLIST=build/cfr_c4/gds/cfr_c4.v)
 
 clean:
 	rm -rf $(BUILD)

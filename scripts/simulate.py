@@ -25,13 +25,14 @@ def kit_models():
 
 
 def run_bench(simulator, sources, top, log, options=(), last="BENCH PASS"):
-    """Compiles and runs one bench on the kit's models. It passes when it prints the last line expected."""
+    """Compiles and runs one bench on the kit's models. It passes when it exits 0 and prints the last line
+    expected, or only when it exits 0 if last is None."""
     command = shlex.split(simulator) + kit_models() + list(map(str, sources)) + ["--top", top, *options]
     Path(log).parent.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as stream:
         result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
     lines = Path(log).read_text().splitlines()
-    return result.returncode == 0 and bool(lines) and lines[-1] == last, lines
+    return result.returncode == 0 and (last is None or (bool(lines) and lines[-1] == last)), lines
 
 
 def main():

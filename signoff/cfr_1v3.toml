@@ -39,12 +39,27 @@ build = "make r13-tree"
 command = "make r13-gates-bench"
 says = "BENCH FAIL"
 
-# a core reset that asserts with the sram enables still high must trip the reset-order assertions;
-# it is planted in rtl/, so the revision's copy is made again
+# the core reset one edge early, at the edge where the sram enable registers fall, must trip the
+# sequencer's assertion that the core reset falls only after its sram-idle register; it is planted
+# in rtl/, so the revision's copy is made again
 [[fault]]
 patch = "tests/cases/faults/reset_before_sram_idle.patch"
 build = "make r13-tree"
 fails = "bench"
+
+# a kernel sram enable without the sequencer's term, and the delay line's enables two registers
+# late, must fail the sram enable check: an enable pin high at the first edge after a core reset
+[[fault]]
+patch = "tests/cases/faults/kernel_enable_without_sequencer.patch"
+build = "make r13-tree"
+command = "make r13-check-sram-enables"
+says = "u_kernel.u_sram.u_sram_check_a: A_MEN is 1 at the first edge after the core reset fell"
+
+[[fault]]
+patch = "tests/cases/faults/delay_enable_two_registers.patch"
+build = "make r13-tree"
+command = "make r13-check-sram-enables"
+says = "u_delay.u_ram.u_sram.u_sram_check_b: B_MEN is 1 at the first edge after the core reset fell"
 
 # reset pins from the chip's reset distribution
 [[timing.port]]

@@ -107,6 +107,7 @@ r14-check-netlist:
 	python3 scripts/simulate.py --simulator "$(NETLIST_SIMULATOR)" --top cfr_readonly_tb \
 	  --log $(R14_CHECKS)/readonly_netlist.log $(R14_NETLIST) $(R14_TREE)/tests/tb/cfr_tb_host.sv \
 	  $(R14_TESTS)/cfr_readonly_tb.sv +period_ns=6.51
+	$(MAKE) --no-print-directory r14-check-sram-enables SRAM_NETLIST=$(R14_NETLIST)
 
 # CI: the change's tests beside the other levels, and the change on the revision's layout once
 # that is routed, its checks three at a time; neither copy is made again while other streams read it

@@ -4,7 +4,7 @@
 R14_TESTS = eco/1v4/tests
 R14_DESIGN_FILES = $(shell python3 -c 'import json; print(*json.load(open("eco/1v4/design.json"))["files"])')
 
-.PHONY: r14-readonly-bench r14-gates-bench r14-test r14-readonly-bench-bad
+.PHONY: r14-readonly-bench r14-gates-bench r14-test r14-readonly-bench-bad r14-check-sram-enables
 
 # the read-only bench at the ports of cfr, on the copy's RTL
 r14-readonly-bench:
@@ -16,9 +16,13 @@ r14-gates-bench:
 	python3 scripts/simulate.py --simulator "$(SIMULATOR)" --top cfr_gates_tb --log $(R14_CHECKS)/gates.log \
 	  $(R14_DESIGN_FILES) $(R14_TREE)/tests/tb/cfr_tb_host.sv $(R14_TREE)/tests/gates/cfr_gates_tb.sv +period_ns=6.51
 
+r14-check-sram-enables:
+	$(MAKE) --no-print-directory check-sram-enables SRAM_CHECK_CONFIG=signoff/cfr_1v4.toml CHECKS=$(R14_CHECKS)
+
 r14-test: r14-tree
 	$(MAKE) --no-print-directory r14-readonly-bench
 	cd $(R14_TREE) && python3 -m pytest -q -p no:cacheprovider model
+	$(MAKE) --no-print-directory r14-check-sram-enables
 	rm -rf $(R14_CHECKS)/cases && mkdir -p $(R14_CHECKS) && cp -R $(R14_TREE)/tests/cases $(R14_CHECKS)/cases
 	cd $(R14_TREE) && python3 model/gen_cases.py >$(abspath $(R14_CHECKS))/cases.log
 	diff -r $(R14_CHECKS)/cases $(R14_TREE)/tests/cases

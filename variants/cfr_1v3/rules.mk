@@ -7,7 +7,7 @@ R13_NETLIST ?= $(R13_BUILD)/gds/cfr.v
 R13_SIGNOFF_ARGS ?= -j 4
 R13_LEVEL = $(MAKE) -j1 REVISION=1v3
 
-.PHONY: r13-tree r13-tree-bad r13-test r13-gds r13-checks
+.PHONY: r13-tree r13-tree-bad r13-test r13-gds r13-checks r13-check-sram-enables
 
 r13-tree:
 	$(call patched_copy,$(R13_TREE),eco/1v1/*.patch $(R13)/*.patch)
@@ -25,9 +25,13 @@ r13-gates-bench:
 	python3 scripts/simulate.py --simulator "$(SIMULATOR)" --top cfr_gates_tb --log $(R13_CHECKS)/gates.log \
 	  $(R13_GATES_SOURCES) +period_ns=6.51
 
+r13-check-sram-enables:
+	$(MAKE) --no-print-directory check-sram-enables SRAM_CHECK_CONFIG=signoff/cfr_1v3.toml CHECKS=$(R13_CHECKS)
+
 r13-test: r13-tree
 	$(MAKE) --no-print-directory r13-gates-bench
 	cd $(R13_TREE) && python3 -m pytest -q -p no:cacheprovider model
+	$(MAKE) --no-print-directory r13-check-sram-enables
 	signoff run signoff/cfr_1v3.toml --only lock,design,bench,coverage,mutants --out build/signoff-test-cfr_1v3 \
 	  $(R13_SIGNOFF_ARGS)
 
@@ -40,6 +44,7 @@ r13-checks:
 	$(R13_LEVEL) check-latency LATENCY_TREE=$(R13_TREE)
 	$(R13_LEVEL) check-reset RESET_NETLIST=$(R13_NETLIST) BENCH_DIR=$(R13_TREE)/tests/tb
 	$(R13_LEVEL) check-scan SCAN_NETLIST=$(R13_NETLIST) BENCH_DIR=$(R13_TREE)/tests/tb
+	$(MAKE) --no-print-directory r13-check-sram-enables SRAM_NETLIST=$(R13_NETLIST)
 	$(R13_LEVEL) equiv NETLIST=$(R13_NETLIST)
 
 # CI: tests beside the layout through detailed routing, then the early run of the sign-off command

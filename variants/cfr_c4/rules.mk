@@ -6,7 +6,7 @@ C4_CHECKS = $(C4_BUILD)/checks
 C4_NETLIST ?= $(C4_BUILD)/synth/cfr_c4.v
 C4_SIGNOFF_ARGS ?= -j 4
 
-.PHONY: c4-tree c4-tree-bad c4-test c4-check-scan c4-check-reset c4-check-reset-bad
+.PHONY: c4-tree c4-tree-bad c4-test c4-check-scan c4-check-reset c4-check-reset-bad c4-check-sram-enables
 
 c4-tree:
 	$(call patched_copy,$(C4_TREE),eco/1v1/*.patch $(C4)/*.patch)
@@ -18,6 +18,7 @@ c4-tree-bad:
 
 c4-test: c4-tree
 	cd $(C4_TREE) && python3 -m pytest -q -p no:cacheprovider model
+	$(MAKE) --no-print-directory c4-check-sram-enables
 	signoff run signoff/cfr_c4.toml --only lock,design,bench,coverage,mutants --out build/signoff-test-cfr_c4 \
 	  $(C4_SIGNOFF_ARGS)
 
@@ -32,6 +33,9 @@ c4-check-reset-bad:
 	sed -f tests/cases/check_reset_cfg_err_no_reset.sed $(C4_NETLIST) >$(C4_CHECKS)/reset-bad/cfr_c4.v
 	! $(MAKE) --no-print-directory c4-check-reset C4_NETLIST=$(C4_CHECKS)/reset-bad/cfr_c4.v \
 	  C4_CHECKS=$(C4_CHECKS)/reset-bad
+
+c4-check-sram-enables:
+	$(MAKE) --no-print-directory check-sram-enables SRAM_CHECK_CONFIG=signoff/cfr_c4.toml CHECKS=$(C4_CHECKS)
 
 c4-check-scan:
 	python3 scripts/check_scan.py --simulator "$(NETLIST_SIMULATOR)" --netlist $(C4_NETLIST) \
