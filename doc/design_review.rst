@@ -104,12 +104,16 @@ Findings
        from registers without asynchronous reset and go low one cycle before
        the rest of the core is cleared, and the minimum reset length counts
        that step (specification, Clocks and resets).
-     - an assertion in the reset sequencer that the core reset falls only
-       after the SRAM enable registers have gone low, run by every bench
-       run; the planted fault
-       tests/cases/faults/reset_before_sram_idle.patch (the reset one cycle
-       early) fails the resets run on them. Kernel contents kept across a
-       core reset in mid-access: top-level run resets
+     - the SRAM enable check (``make check-sram-enables``, tests/checkers):
+       A_MEN of each kernel SRAM and A_MEN and B_MEN of each delay-line SRAM
+       low at the first edge after the core reset falls, in every run of each
+       bench that holds the block, on each configuration's RTL and final
+       netlist; the planted faults kernel_enable_without_sequencer.patch and
+       delay_enable_two_registers.patch fail it. The sequencer's assertion
+       that the core reset falls only after its SRAM-idle register, in every
+       bench run, fails on reset_before_sram_idle.patch (the reset one cycle
+       early). Kernel contents kept across a core reset in mid-access:
+       top-level run resets
    * - 8
      - With BG = BL = 1000 (a = 2048), the host writes BG = 3000 during
        traffic. The plan then requires a = 3072 at once, but a new ratio needs
