@@ -43,12 +43,14 @@ The stream has no ``tready``. One sample is taken in every cycle. A cycle with
 ``s_axis_tvalid`` low carries a zero sample. ``m_axis_tvalid`` repeats the
 input valid exactly 296 cycles later, and ``m_axis_tdata`` is zero whenever
 ``m_axis_tvalid`` is low. In bypass, ``m_axis_tdata`` equals the input sample
-of 296 cycles before. During a core reset and for 296 cycles after it,
-``m_axis_tvalid`` is low, and the input is ignored while the core is in reset.
+of 296 cycles before. From the clk_core edge at which a core reset takes
+effect until the output of the first sample taken after it (Resets),
+``m_axis_tvalid`` is low, and the input is ignored until that sample.
 
 ``win_strobe`` is high for one cycle at the start of each measurement window.
 It closes the energy totals of the window, restarts them, and commits the
-settings that the host has written since the last strobe.
+settings that the host has written since the last strobe. Strobes may come in
+consecutive cycles.
 
 Control port
 ------------
@@ -56,8 +58,11 @@ Control port
 The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 and holds all four until it sees ``cfg_ack``, which is high for exactly one
 clk_cfg cycle. ``cfg_rdata`` and ``cfg_err`` are valid in that cycle and hold
-their values until the next ``cfg_ack``. The host lowers ``cfg_req`` in the
-cycle after ``cfg_ack`` and may raise the next request one cycle after that.
+their values until the next ``cfg_ack`` or cfg reset, which clears both to
+zero. ``cfg_rdata`` is zero in the answer to a write. The host lowers
+``cfg_req`` in the cycle after ``cfg_ack`` and may raise the next request one
+cycle after that. clk_cfg may stop while the port is idle, from the cycle after
+``cfg_ack`` to the next request.
 
 The front end takes a request only when the previous handshake with the core
 has returned to idle and the core is out of reset. A request raised earlier
@@ -161,7 +166,7 @@ each of these cases:
 * a kernel read with CPG number 7.
 
 A write to a read-only register (ID, STATUS, ENERGY_G, ENERGY_L, SPLIT,
-MISSED_S1, MISSED_S2) is acknowledged with ``cfg_err`` low and read data zero.
+MISSED_S1, MISSED_S2) is acknowledged with ``cfg_err`` low.
 It changes no register, snapshot, count or STATUS bit, and it does not set
 PENDING. Release 1.1 and revision 1.3 refuse it with ``cfg_err``.
 
@@ -173,7 +178,7 @@ Where two events meet on one register or resource, the outcome is as follows.
 ===========================================  =====================================================================================================
 events                                       outcome
 ===========================================  =====================================================================================================
-shadow write and strobe in the same cycle    the strobe commits the value from before the write, the new value takes effect at the next strobe
+shadow write and strobe in the same cycle    the strobe commits the value from before the write, the new value takes effect at the next strobe, and PENDING is set
 two writes to one shadow before a strobe     the last one takes effect
 budget write and strobe in the same cycle    the strobe commits the earlier budgets if their ratio was ready, the new ones wait for a later strobe
 budget write fewer than 17 cycles before a   the budgets wait for the following strobe
@@ -183,7 +188,7 @@ read of ENERGY_G or ENERGY_L and a strobe    a read performed in the strobe's cy
 read of MISSED_S1 or MISSED_S2 and a strobe  a read performed in the strobe's cycle returns the old snapshot
 counted peak in the strobe's cycle           a peak decided in the cycle before the strobe's counts to the new window
 core reset in mid-window                     both counts and both snapshots are cleared, and the window in progress is lost
-write to MISSED_S1 or MISSED_S2              acknowledged without cfg_err, read data zero, no effect on the count or the snapshot
+write to MISSED_S1 or MISSED_S2              acknowledged without cfg_err, no effect on the count or the snapshot
 write to a read-only register and a strobe   the strobe updates the snapshots, SPLIT and STATUS as it would without the write, and PENDING
 in the same cycle                            stays as the strobe leaves it
 write to a read-only register in the first   acknowledged without cfg_err, no effect, as at any other time
@@ -204,6 +209,11 @@ Resets
 ------
 
 Each reset pin must be held low for at least 160 ns with both clocks running.
-A core reset leaves the kernel SRAMs unchanged. The control port accepts its
-first access after a reset once the front end sees the core ready, which is
-within 4 clk_cfg cycles of the later of the two reset releases.
+A core reset leaves the kernel SRAMs unchanged. ``m_axis_tvalid`` and
+``m_axis_tdata`` are zero from the 5th clk_core edge after ``rst_core_n``
+falls, and the first sample is taken at the 6th clk_core edge after it rises,
+each one edge later where the synchronizer resolves late. In test mode the pin
+acts at once. The control port accepts its first access after a reset once
+the front end sees the core ready, which is within 4 clk_cfg cycles of the
+later of the two reset releases, and takes a waiting request at the next
+clk_cfg edge.

@@ -310,12 +310,13 @@ count is 16 bits wide and saturates at 65,535, which it holds until the next
 strobe copies it. A stage can count at most one peak a cycle, so a window
 shorter than 65,536 cycles (427 us) cannot saturate.
 
-A stage counts nothing while it is inactive, nor in the cycles m to m + 3 after
-it becomes active in cycle m, because the detector has not yet refilled with
-samples taken while active. In bypass both counts therefore stay at zero, and
-with stage two disabled stage two's count stays at zero while stage one's goes
-on. A core reset clears both counts and both snapshots. The window in progress
-at the reset is lost, and the first strobe after the reset copies the peaks
+A stage counts no peak decided while it is inactive, or in the cycles m to
+m + 3 after it becomes active in cycle m, because the detector has not yet
+refilled with samples taken while active. A peak decided in its last active
+cycle is counted. In bypass both counts therefore stay at zero, and with stage
+two disabled stage two's count stays at zero while stage one's goes on. A
+core reset clears both counts and both snapshots. The window in progress at
+the reset is lost, and the first strobe after the reset copies the peaks
 counted since the reset ended.
 
 The counts read only the allocator's decision. The sample path, the latency of
@@ -336,8 +337,9 @@ BL the tracker computes r0 of the shadow budgets in 16 cycles, so a budget
 written in cycle n can be committed by a strobe in cycle n + 17 or later. A
 strobe that comes earlier leaves the budgets pending until the next strobe.
 The status register's BUDGET_PENDING bit stays set until the budgets are
-committed, while its PENDING bit is cleared by every strobe. A refused access
-has no effect at all, so a refused write does not set PENDING.
+committed, while its PENDING bit is cleared by every strobe that comes without
+a shadow write (interface, Concurrent events). A refused access has no effect
+at all, so a refused write does not set PENDING.
 
 The committed settings reach each stage through two pipeline registers, so a
 setting committed at a strobe in cycle w is in force in both stages from cycle
@@ -420,7 +422,7 @@ accepts a new request only after the core has lowered its acknowledge. The
 stream is not affected.
 
 Each reset pin must be held low for at least 160 ns, with both clocks running.
-That covers the core's synchronizer and SRAM-enable step (4 clk_core cycles)
+That covers the core's synchronizer and SRAM-enable step (5 clk_core edges)
 and the front end's synchronizers for the acknowledge and core-ready levels (3
 clk_cfg cycles), with margin.
 
@@ -754,8 +756,8 @@ Read-only writes and the metal revision
 
 Release 1.4 answers a write to a read-only register (ID, STATUS, ENERGY_G,
 ENERGY_L, SPLIT, MISSED_S1 and MISSED_S2) as the chip's other blocks do. The
-write is acknowledged with ``cfg_err`` low and read data zero, and it changes
-nothing, PENDING included. Unmapped addresses and refused scale-table and
+write is acknowledged with ``cfg_err`` low, and it changes nothing, PENDING
+included. Unmapped addresses and refused scale-table and
 kernel accesses still give ``cfg_err``. The ID version becomes 0x03
 (0xCF52_0305), so software can tell the metal revision from revision 1.3. All
 else is revision 1.3's: function, latency, ports, register map, clock gates,
