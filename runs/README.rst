@@ -125,4 +125,8 @@ Records of the runs that decided something:
   five configurations under the 1% static-drop limit, their slacks, main figures, SRAM read
   paths and the own checks
 - ``ci_time.rst``, CI's time at release 1.4.1: where the release 1.4 CI stood idle, the graph of
-  streams that replaced its four jobs, and four measured runs (ci_graph_1 to ci_graph_4)
+  streams that replaced its four jobs, four measured runs (ci_graph_1 to ci_graph_4), and the
+  run after the SRAM enable check (sram_check)
+- ``sram_enable_check.rst``, the SRAM enable check: the sequencer assertion that it replaces as
+  the cover of the review's finding 7, the sign-off's refusal of a bench that binds into the
+  design, the clean runs of each configuration and the planted faults

@@ -52,6 +52,7 @@ ci_graph_1    6e6dde3  1940       not measured    see below
 ci_graph_2    93d27fa  1554       21,724          44.0 GB
 ci_graph_3    aed7386  1645       22,260          39.2 GB
 ci_graph_4    d27995e  1533       21,909          38.4 GB
+sram_check    0557aad  1684       24,349          39 GB
 ============  =======  =========  ==============  ============
 
 The wall time runs from the start of ``.ci/run`` to its end, the install
@@ -101,8 +102,23 @@ mutants of each configuration, the flow through detailed routing for each
 layout, the early runs, the floorplan and layout checks, the equivalence
 proofs, the scan shift and the bad inputs. Nothing was cached between runs.
 
+After the SRAM enable check
+---------------------------
+
+sram_check added the SRAM enable check to each level's test stream (the RTL
+of each configuration, and the block's planted fault) and to its layout
+stream (each final netlist). The run took 1684 s, 151 s more than ci_graph_4,
+and 24,349 s of processor time, 27.1 minutes of the whole machine. Its sampler
+read ``free -g`` every 10 s, whose largest reading of memory in use was 39 GB.
+The block's chain ended last again, now with the netlist runs of the frozen
+design and the change after the equivalence proof::
+
+   ci: c4 tests ended at 22:54:35 after 1591 s with exit 0, 1777.62 s of processor time
+   ci: r13 own checks ended at 22:54:41 after 339 s with exit 0, 1196.13 s of processor time
+   ci: block and change sram enables on the netlists ended at 22:54:58 after 94 s with exit 0, 299.18 s of processor time
+
 Not measured
 ------------
 
 The time of a CI run on a machine with other work beside it, and any run to
-run spread beyond these four.
+run spread beyond these five.
