@@ -46,8 +46,10 @@ from the sequencer and agreed with the pin model at every edge.
 
 On the block's synthesized netlist (``SRAM_NETLIST=build/cfr/synth/cfr.v``)
 the ten runs passed with the same 66 core resets and 924 pin checks, taking the
-core reset from the pin model, in 23 s. The check on the five final netlists
-runs in CI's layout streams.
+core reset from the pin model, in 23 s. In CI's run sram_check on 0557aad
+(runs/ci_time.rst) the final netlists of all five configurations passed with
+the same runs, core resets and pin checks as their RTL in the table above,
+every run taking the core reset from the pin model.
 
 Faults
 ------
