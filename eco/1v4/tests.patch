@@ -1,14 +1,3 @@
-diff --git a/model/README.rst b/model/README.rst
---- a/model/README.rst
-+++ b/model/README.rst
-@@ -52,4 +52,6 @@
-   or later. PENDING is cleared by every strobe, while BUDGET_PENDING stays set
-   until the budgets are committed.
- * A refused access has no effect at all, so a refused write does not set
--  PENDING.
-+  PENDING. A write to a read-only register (ID, STATUS, ENERGY_G, ENERGY_L,
-+  SPLIT, MISSED_S1, MISSED_S2) is acknowledged without an error, returns zero
-+  data and has no effect either, PENDING included.
 diff --git a/model/cfr_model.py b/model/cfr_model.py
 --- a/model/cfr_model.py
 +++ b/model/cfr_model.py
