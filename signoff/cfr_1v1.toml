@@ -192,16 +192,21 @@ fails = "bench"
 
 # a kernel sram enable without the sequencer's term, and the delay line's enables two registers
 # late, must fail the sram enable check: an enable pin high at the first edge after a core reset
+# the check runs the main bench on the vectors of the copy under build/, where only the missed
+# test's stimulus and expected output exceed 1 MB; a copy of a project over 3 GB holds built
+# files of that size only where a fault needs them
 [[fault]]
 patch = "tests/cases/faults/kernel_enable_without_sequencer.patch"
 build = "make eco-tree"
 command = "make eco-check-sram-enables"
+needs = ["build/cfr/eco-tree/tests/cases/missed/stim.hex", "build/cfr/eco-tree/tests/cases/missed/expect.hex"]
 says = "u_kernel.u_sram.u_sram_check_a: A_MEN is 1 at the first edge after the core reset fell"
 
 [[fault]]
 patch = "tests/cases/faults/delay_enable_two_registers.patch"
 build = "make eco-tree"
 command = "make eco-check-sram-enables"
+needs = ["build/cfr/eco-tree/tests/cases/missed/stim.hex", "build/cfr/eco-tree/tests/cases/missed/expect.hex"]
 says = "u_delay.u_ram.u_sram.u_sram_check_b: B_MEN is 1 at the first edge after the core reset fell"
 
 # reset pins from the chip's reset distribution
