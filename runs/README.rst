@@ -61,6 +61,11 @@ release_1v4v1   make signoff, the change   +0.446    0.000     +0.063      22 tr
 release_1v4v1   make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
 release_1v4v1   make signoff, cfr_1v3      +0.395    0.000     +0.075      0                0             not read
 release_1v4v1   make signoff, cfr_1v4      +0.395    0.000     +0.075      0                0             not read
+faults_needs    make signoff, frozen       +0.457    0.000     +0.063      0                0             not read
+faults_needs    make signoff, the change   +0.446    0.000     +0.063      22 tracks        0             not read
+faults_needs    make signoff, cfr_c4       +0.259    0.000     +0.075      0                0             not read
+faults_needs    make signoff, cfr_1v3      +0.395    0.000     +0.075      0                0             not read
+faults_needs    make signoff, cfr_1v4      +0.395    0.000     +0.075      0                0             not read
 ==============  =========================  ========  ========  ==========  ===============  ============  ==========================
 
 The overflow is counted against the reduced capacity that the layer adjustments leave for the
@@ -130,3 +135,5 @@ Records of the runs that decided something:
 - ``sram_enable_check.rst``, the SRAM enable check: the sequencer assertion that it replaces as
   the cover of the review's finding 7, the sign-off's refusal of a bench that binds into the
   design, the clean runs of each configuration and the planted faults
+- ``signoff_faults.rst``, the run of ``make signoff`` on a clean clone once the SRAM enable faults
+  name the vectors that their copies need (faults_needs): the five verdicts and their figures
